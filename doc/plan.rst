@@ -389,12 +389,12 @@ with no hold check.
 Modes and scan
 --------------
 
-==== ======= ========= ================================
-mode scan_en scan_mode clocks
-==== ======= ========= ================================
-func 0       0         clk_core 7.272 ns, clk_reg 40 ns
-shift 1      1         both 40 ns
-==== ======= ========= ================================
+===== ======= ========= ================================
+mode  scan_en scan_mode clocks
+===== ======= ========= ================================
+func  0       0         clk_core 7.272 ns, clk_reg 40 ns
+shift 1       1         both 40 ns
+===== ======= ========= ================================
 
 Every flop is a scan flop (sg13g2_sdfrbpq). There are 12 chains: 0 to 10 on
 clk_core and 11 on clk_reg, each under 800 flops, declared in the RTL as

@@ -1,0 +1,49 @@
+Haarlem-DFE design review
+=========================
+
+The plan was reviewed before design work by reading only, by reviewers who had
+no part in it and who worked concrete cases through it. A second reading of
+the plan added the cases S1 to S5. Each row gives the failing case, its
+severity, the fix in the specification (or the reason for none), and the test
+or run that covers it. Bench runs are named by their plusargs.
+
+============ ====================================================== ======== ============================================== ==========================================
+finding      failing case                                           severity fix                                            covered by
+============ ====================================================== ======== ============================================== ==========================================
+R1           Gain on the serial path: the first update waited for   high     v products first, update phase after them;     ``test=workload`` prints
+             alpha, 1/alpha and k, 145 to 151 cycles a symbol                 the gain works during the v phase. Each entry  ``cycles_per_symbol``, held to 144 by the
+                                                                              is read twice, so no queue is needed.          goal; the cycle table of the specification
+R2           No training left for training-directed tracking:       high     63 training symbols replayed from the history  ``test=rotations`` (four rotations of the
+             decision-directed start locks QPSK 180 degrees off                                                              main arrival)
+R3           Regressor read the wrong end of the delay line         high     u(n) = x_b(n + d_bm); symbol n waits for       model against a known channel
+                                                                              sample n + max(d)                              (``model/test_model.py``); every bench run
+R4           Four filter multipliers pushed the size to 43,000      medium   one complex multiplier in ``ff_fb_filter``     first synthesis cell count by unit, run
+             cells                                                                                                          record in runs/
+R5           Squared profile overflowed 32 bits                     low      superseded by S2: the square is shifted by 4,  ``test=fullscale``
+                                                                              which fits exactly
+R6           A dead branch grew its block of P until alpha crossed  high     unused taps held at zero; per-tap guard (S1);  ``test=fade`` (branch 3 noise-only for
+             zero                                                             alpha below lambda reinitialises P (S4)        2,000 symbols, then restored)
+R7           A reset of one domain in the last cycles of a          medium   handshake gated by the other domain's reset,   ``test=resets``
+             handshake completed it with reset data                           synchronized on both edges; held data not
+                                                                              reset (S3)
+R8           Decision stream showed no modulation change or new     medium   ``dec_mode`` and ``dec_first``                 ``test=modchange``, ``test=retrain``
+             training
+R9           SRAM input hold is worst at the slow corner            low      hold repaired at both corners in the           placed and routed timing at both corners;
+                                                                              low-density pin channels                       hold-buffer share script
+R10          Standard-cell area and scan chain count too low        medium   area re-estimated, 12 chains                   first synthesis and floorplan; the
+                                                                                                                             floorplan check in CI
+R11          ECO targets cannot go into the base limits             high     the ECO variant's own file and SDC             ECO sign-off run (not built yet)
+R12          Locked cell ceiling of 62,000 is twice the estimate    medium   not changed; the size is held by the lane      first synthesis count, reported against
+                                                                              choice and reported against 31,000             31,000 in the README
+S1           One faded branch made every pass scale by 1, so the    high     the guard is per tap: entry (i, j) scales by   ``test=fade`` (held flags only on
+             good taps stopped forgetting                                     s_i s_j, and pi is formed from the same        branch 3's taps); model test
+                                                                              scaled matrix
+S2           The abs(re) + abs(im) metric can drop the strongest of four  medium   profile holds (re^2 + im^2) >> 4               ``test=fourarrivals``
+             arrivals
+S3           An asynchronously asserted reset could still pass      medium   held data never reset; gating by a copy of     ``test=resets``
+             reset data or race the gating signal                             the other reset synchronized on both edges
+S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      model test (``model/test_model.py``);
+             gain and reused the old pi                                       both reinitialised in the same pass            the bench has no input that reaches it
+S5           Rounding in the imaginary part of P's diagonal grows   medium   diagonal imaginary part written as 0; alpha    every bench run compares against the
+             without limit                                                    uses the real part of u^H pi only              bit-true model
+============ ====================================================== ======== ============================================== ==========================================
