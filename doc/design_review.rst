@@ -38,8 +38,8 @@ R12          Locked cell ceiling of 62,000 is twice the estimate    medium   not
 S1           One faded branch made every pass scale by 1, so the    high     the guard is per tap: entry (i, j) scales by   ``test=fade`` (held flags only on
              good taps stopped forgetting                                     s_i s_j, and pi is formed from the same        branch 3's taps); model test
                                                                               scaled matrix
-S2           The abs(re) + abs(im) metric can drop the strongest of four  medium   profile holds (re^2 + im^2) >> 4               ``test=fourarrivals``
-             arrivals
+S2           The abs(re) + abs(im) metric can drop the strongest    medium   profile holds (re^2 + im^2) >> 4               ``test=fourarrivals``
+             of four arrivals
 S3           An asynchronously asserted reset could still pass      medium   held data never reset; gating by a copy of     ``test=resets``
              reset data or race the gating signal                             the other reset synchronized on both edges
 S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      model test (``model/test_model.py``);
