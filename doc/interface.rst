@@ -88,7 +88,8 @@ address name          access where  fields
 0x01    CTRL          RW     local  [0] MOD: 0 QPSK, 1 16-QAM. Writing 1 to [8]
                                     START or [9] STOP issues a command (core access).
                                     [9:8] read 0.
-0x02    LAMBDA        RW     local  [15:0] lambda, unsigned, value X / 2^16
+0x02    LAMBDA        RW     local  [15:0] lambda, unsigned, value X / 2^16,
+                                    0.5 or more
 0x03    LAMBDA_INV    RW     local  [16:0] lambda^-1, value X / 2^16
 0x04    LAMBDA_ISQRT  RW     local  [16:0] lambda^-1/2, value X / 2^16
 0x05    INIT_SCALE    RW     local  [14:0] delta^-1, value X / 2^8, below 16.0
@@ -100,7 +101,8 @@ address name          access where  fields
 0x0B    HELD          R      core   [15:0] held taps, as written by the last pass
 0x0C    PROF_DATA     R      core   [31:0] profile word at PROF_ADDR
 0x10-13 DELAYS[b]     R      core   [5:0] d_b0, [7] used; [13:8] d_b1, [15] used;
-                                    [21:16] d_b2, [23] used
+                                    [21:16] d_b2, [23] used. An unused arrival
+                                    reads 0 in its delay field.
 0x20-2F TAP[i]        R      core   [31:16] wI[17:2], [15:0] wQ[17:2] of tap i
 ======= ============= ====== ====== ================================================
 

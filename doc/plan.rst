@@ -134,8 +134,11 @@ The significand widens on the way into a product: a product with a DFX operand
 of exponent e has p(e) = 16 or 8 fractional bits from that operand, and each
 real product is aligned to the sum's format on its own before it is added.
 ``align(P, Fp, F)`` is ``P >> (Fp - F)`` when Fp > F and ``P << (F - Fp)``
-otherwise. Sums of aligned products are exact, so the order of accumulation and
-the split over lanes never change a result.
+otherwise. Each real product is formed from the stored significands as they
+are, aligned, and only then added or subtracted, so a conjugate or a
+subtraction never changes the rounding of a product. Sums of aligned products
+are exact, so the order of accumulation and the split over lanes never change a
+result.
 
 Per-symbol arithmetic
 ---------------------
@@ -154,7 +157,7 @@ Filter, slice and tap update
     e(n)  = sat16((d(n) << 2) - y(n))                           (I and Q)
 
 ``conj(w) u`` is ``(wI uI + wQ uQ) + j (wI uQ - wQ uI)``, each product with
-24 fractional bits.
+24 fractional bits, summed exactly (36 bits are enough).
 
 Slicing works on each axis alone, with y in units of 2^-13:
 
@@ -198,7 +201,7 @@ Only the real part of u^H pi enters alpha, because P is Hermitian and its
 imaginary part is rounding error. The reciprocal is a table seed and one
 Newton step::
 
-    L   = position of the leading one of A          (L >= 19)
+    L   = position of the leading one of A          (L >= 19, since LAMBDA >= 0.5)
     M   = A >> (L - 15)                              (16 bits, 2^15 <= M < 2^16)
     r0  = TABLE[(M >> 9) & 63],  TABLE[i] = (2^24 + D) // (2 D), D = 129 + 2 i
     d16 = (2^32 - M * r0) >> 15
@@ -213,8 +216,9 @@ k is zero for every tap when ``guard`` is set, and for an unused tap.
 Forgetting and the matrix guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tap is *held* when its diagonal entry of P, as written back, is 16 or more
-(a quarter of the coarse range). Its scale is s_i = 1 when held and
+A tap is *held* when the real part of its diagonal entry of P, as written
+back, is 16.0 or more (a quarter of the coarse range, a coarse significand of
+4096 or more). Its scale is s_i = 1 when held and
 ``LAMBDA_ISQRT`` (lambda^-1/2) otherwise. Pass n scales with the flags that
 pass n-2 wrote (passes before the first count as not held), so that the
 scaled regressor u''(n+1) can be formed during pass n-1. Entry (i, j) is scaled
@@ -247,6 +251,14 @@ of an unused tap is written as 0. When ``guard`` is set the pass writes the
 initial matrix instead (``INIT_SCALE`` as a coarse DFX value on the diagonal of
 every used tap, 0 elsewhere), and ``pi_i(n+1) = dfx(INIT_SCALE * u_i(n+1), 19)``,
 so that pi matches the new P. The reinitialisation count is incremented.
+
+With these formats the guard is not rare. On the workload case (16-QAM, three
+arrivals on each branch, 30 dB SNR, lambda 0.99) the noise-only directions of
+P grow towards the top of the coarse range, where its step of 2^-8 is coarse
+against P's smallest eigenvalues, and the bit-true model reinitialises P four
+times in 300 tracking symbols. Every decision is still right, and the error
+power after training is -37.1 dB against -38.2 dB for a floating-point RLS on
+the same samples (``model/gen_cases.py``, workload case).
 
 Before symbol 0 an initialising pass does the same: w = 0, P = initial matrix,
 pi(0) = dfx(INIT_SCALE * u(0), 19), and no counts change.
