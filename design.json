@@ -14,6 +14,7 @@
     "rtl/peak_picker.sv",
     "rtl/slicer.sv",
     "rtl/ff_fb_filter.sv",
+    "rtl/pipelined_multiplier.sv",
     "rtl/rls_lane.sv",
     "rtl/rls_gain.sv",
     "rtl/symbol_sequencer.sv",
@@ -24,18 +25,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.272, "target_ns": 7.272},
-    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "haarlem_dfe_tb",
-    "files": ["tb/haarlem_dfe_tb.sv"],
+    "files": [
+      "tb/reg_port_master.sv",
+      "tb/port_checker.sv",
+      "tb/haarlem_dfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rotations",
+      "+test=fade",
+      "+test=fullscale",
+      "+test=fourarrivals",
+      "+test=modchange",
+      "+test=retrain",
+      "+test=starve +seed=3",
+      "+test=resets +seed=5",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dfe_model.py",
@@ -45,7 +81,21 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/haarlem_dfe.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": 144},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/haarlem_dfe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": 144
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -1,0 +1,502 @@
+// One RLS lane: its share of the upper triangle of P, one complex multiplier and the write-back.
+// A pass walks the lane's entries twice. The v phase reads each entry and adds P_ij u''_j into
+// partial v_i (and conj(P_ij) u''_i into v_j off the diagonal), the update phase reads it again,
+// subtracts k_i conj(pi_j), rounds to DFX, applies the forgetting scale and writes it through port B.
+// A reinitialising pass skips the v phase and writes the initial matrix.
+module rls_lane
+    import haarlem_dfe_pkg::*;
+#(
+    parameter int RLS_LANES = 3,
+    parameter int LANE = 0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // gain unit
+    input  logic         lane_enable,
+    input  logic         pass_go,
+    input  logic         pass_reinit,
+    input  logic         k_ready,
+    input  logic [15:0]  scale_held,
+    input  logic [447:0] u_scaled,
+    input  logic [511:0] k_data,
+    input  logic [511:0] pi_data,
+    input  logic [3:0]   v_index,
+    output logic [67:0]  v_partial,
+    output logic         v_done,
+    output logic         pass_done,
+    output logic [15:0]  held_flags,
+
+    // configuration
+    input  logic [15:0]  used,
+    input  logic [16:0]  cfg_lambda_inv,
+    input  logic [16:0]  cfg_lambda_isqrt,
+    input  logic [14:0]  cfg_init_scale,
+
+    // matrix RAM
+    output logic         mat_read_enable,
+    output logic [7:0]   mat_read_address,
+    input  logic [31:0]  mat_read_data,
+    output logic         mat_write_enable,
+    output logic [7:0]   mat_write_address,
+    output logic [31:0]  mat_write_data
+);
+
+    localparam int ENTRY_COUNT = lane_entry_count(RLS_LANES, LANE);
+    localparam int FIRST_ENTRY = lane_first_entry(RLS_LANES, LANE);
+    localparam logic [3:0] FIRST_ROW = 4'(FIRST_ENTRY / TAPS);
+    localparam logic [3:0] FIRST_COL = 4'(FIRST_ENTRY % TAPS);
+    localparam logic [7:0] LAST_ADDRESS = 8'(ENTRY_COUNT - 1);
+    localparam int STAGES = 7;
+
+    typedef enum logic [1:0] {
+        IDLE,
+        VECTOR,
+        WAIT_GAIN,
+        UPDATE
+    } phase_t;
+
+    // slot control carried down the pipeline
+    typedef struct packed {
+        logic       valid;
+        logic       update;
+        logic       second;
+        logic       last;
+        logic       diag;
+        logic       zero;
+        logic [1:0] held_count;
+        logic [3:0] row;
+        logic [3:0] col;
+    } slot_t;
+
+    logic lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    // Entry walker
+
+    phase_t     phase;
+    logic [7:0] address;
+    logic [3:0] row;
+    logic [3:0] col;
+    logic       second;
+    logic       reinit;
+    logic       diag;
+    logic       last_entry;
+    logic       entry_end;
+    slot_t      issue;
+
+    assign diag = (row == col);
+    assign last_entry = (address == LAST_ADDRESS);
+    assign entry_end = (phase == UPDATE) || diag || second;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= IDLE;
+            address <= 8'd0;
+            row <= FIRST_ROW;
+            col <= FIRST_COL;
+            second <= 1'b0;
+            reinit <= 1'b0;
+        end else if (pass_go) begin
+            phase <= pass_reinit ? UPDATE : VECTOR;
+            address <= 8'd0;
+            row <= FIRST_ROW;
+            col <= FIRST_COL;
+            second <= 1'b0;
+            reinit <= pass_reinit;
+        end else begin
+            case (phase)
+                VECTOR, UPDATE: begin
+                    if (!entry_end) begin
+                        second <= 1'b1;
+                    end else if (last_entry) begin
+                        second <= 1'b0;
+                        address <= 8'd0;
+                        row <= FIRST_ROW;
+                        col <= FIRST_COL;
+                        if (phase == UPDATE) begin
+                            phase <= IDLE;
+                        end else begin
+                            phase <= k_ready ? UPDATE : WAIT_GAIN;
+                        end
+                    end else begin
+                        second <= 1'b0;
+                        address <= address + 8'd1;
+                        if (col == 4'd15) begin
+                            row <= row + 4'd1;
+                            col <= row + 4'd1;
+                        end else begin
+                            col <= col + 4'd1;
+                        end
+                    end
+                end
+                WAIT_GAIN: begin
+                    if (k_ready) begin
+                        phase <= UPDATE;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // port A: one read per entry and phase
+    assign mat_read_enable = ((phase == VECTOR) && !second) || ((phase == UPDATE) && !reinit);
+    assign mat_read_address = address;
+
+    always_comb begin
+        issue.valid = (phase == VECTOR) || (phase == UPDATE);
+        issue.update = (phase == UPDATE);
+        issue.second = second;
+        issue.last = last_entry && entry_end;
+        issue.diag = diag;
+        issue.zero = !(used[row] && used[col]);
+        issue.held_count = 2'(scale_held[row]) + 2'(scale_held[col]);
+        issue.row = row;
+        issue.col = col;
+    end
+
+    // Control pipeline
+
+    slot_t stage [1:STAGES];
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 1; s <= STAGES; s++) begin
+                stage[s] <= '0;
+            end
+        end else begin
+            stage[1] <= issue;
+            for (int s = 2; s <= STAGES; s++) begin
+                stage[s] <= stage[s-1];
+            end
+        end
+    end
+
+    // Operand selection, registered
+
+    logic [3:0]  b_index;
+    logic [27:0] u_word;
+    logic [31:0] b_operand;
+    logic [31:0] k_operand;
+
+    assign b_index = (stage[1].update || !stage[1].second) ? stage[1].col : stage[1].row;
+    assign u_word = u_scaled[28*b_index +: 28];
+
+    always_ff @(posedge lane_clk) begin
+        if (stage[1].update) begin
+            b_operand <= pi_data[32*b_index +: 32];
+        end else begin
+            b_operand <= {1'b0, u_word[27], u_word[27:14], 1'b0, u_word[13], u_word[13:0]};
+        end
+        k_operand <= k_data[32*stage[1].row +: 32];
+    end
+
+    // Complex multiplier
+
+    logic [31:0]        a_operand;
+    logic signed [29:0] product_ii;
+    logic signed [29:0] product_qq;
+    logic signed [29:0] product_iq;
+    logic signed [29:0] product_qi;
+
+    assign a_operand = stage[2].update ? k_operand : mat_read_data;
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_ii (
+        .clk     (lane_clk),
+        .a       (a_operand[30:16]),
+        .b       (b_operand[30:16]),
+        .product (product_ii)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_qq (
+        .clk     (lane_clk),
+        .a       (a_operand[14:0]),
+        .b       (b_operand[14:0]),
+        .product (product_qq)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_iq (
+        .clk     (lane_clk),
+        .a       (a_operand[30:16]),
+        .b       (b_operand[14:0]),
+        .product (product_iq)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_qi (
+        .clk     (lane_clk),
+        .a       (a_operand[14:0]),
+        .b       (b_operand[30:16]),
+        .product (product_qi)
+    );
+
+    // exponents and the entry as read, in step with the products
+    logic [3:0]  exponents3;
+    logic [3:0]  exponents4;
+    logic [31:0] entry3;
+    logic [31:0] entry4;
+
+    always_ff @(posedge lane_clk) begin
+        exponents3 <= {a_operand[31], a_operand[15], b_operand[31], b_operand[15]};
+        exponents4 <= exponents3;
+        entry3 <= mat_read_data;
+        entry4 <= entry3;
+    end
+
+    // V accumulation
+
+    logic               a_coarse_i;
+    logic               a_coarse_q;
+    logic               b_coarse_i;
+    logic               b_coarse_q;
+    logic               accumulate;
+    logic [3:0]         target;
+    logic signed [33:0] term_ii;
+    logic signed [33:0] term_qq;
+    logic signed [33:0] term_iq;
+    logic signed [33:0] term_qi;
+    logic signed [33:0] v_re [16];
+    logic signed [33:0] v_im [16];
+    logic signed [33:0] old_re;
+    logic signed [33:0] old_im;
+    logic signed [33:0] new_re;
+    logic signed [33:0] new_im;
+    logic [67:0]        v_bus;
+    logic [3:0]         v_select;
+    logic               clear_v;
+
+    assign {a_coarse_i, a_coarse_q, b_coarse_i, b_coarse_q} = exponents4;
+
+    function automatic logic signed [33:0] vector_align(input logic signed [29:0] product,
+                                                        input logic coarse);
+        logic signed [33:0] wide;
+        wide = 34'(product);
+        return coarse ? (wide <<< 1) : (wide >>> 7);
+    endfunction
+
+    assign term_ii = vector_align(product_ii, a_coarse_i);
+    assign term_qq = vector_align(product_qq, a_coarse_q);
+    assign term_iq = vector_align(product_iq, a_coarse_i);
+    assign term_qi = vector_align(product_qi, a_coarse_q);
+
+    assign accumulate = stage[4].valid && !stage[4].update;
+    assign target = stage[4].second ? stage[4].col : stage[4].row;
+    assign v_select = accumulate ? target : v_index;
+    assign old_re = v_re[v_select];
+    assign old_im = v_im[v_select];
+
+    // P u'' on the first slot of an entry, conj(P) u'' on the second
+    always_comb begin
+        if (stage[4].second) begin
+            new_re = old_re + term_ii + term_qq;
+            new_im = old_im + term_iq - term_qi;
+        end else begin
+            new_re = old_re + term_ii - term_qq;
+            new_im = old_im + term_iq + term_qi;
+        end
+    end
+
+    assign clear_v = pass_go;
+    assign v_bus = clear_v ? 68'd0 : {new_re, new_im};
+
+    // Each accumulator pair has its own clock gate, so the shared bus needs no hold mux.
+    for (genvar i = 0; i < TAPS; i++) begin : g_v
+        logic bank_clk;
+
+        clock_gate u_bank_gate (
+            .clk         (lane_clk),
+            .enable      (clear_v || (accumulate && (target == 4'(i)))),
+            .test_enable (scan_en),
+            .gated_clk   (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+            {v_re[i], v_im[i]} <= v_bus;
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        v_partial <= {old_re, old_im};
+    end
+
+    // Update, rounded to DFX in the same cycle
+
+    function automatic logic signed [39:0] update_align(input logic signed [29:0] product,
+                                                        input logic coarse_a,
+                                                        input logic coarse_b);
+        logic signed [39:0] wide;
+        wide = 40'(product);
+        case ({coarse_a, coarse_b})
+            2'b00: return wide >>> 8;
+            2'b11: return wide <<< 8;
+            default: return wide;
+        endcase
+    endfunction
+
+    function automatic logic signed [39:0] entry_align(input logic [15:0] part);
+        logic signed [39:0] wide;
+        wide = 40'($signed(part[14:0]));
+        return part[15] ? (wide <<< 16) : (wide <<< 8);
+    endfunction
+
+    logic signed [39:0] entry_re;
+    logic signed [39:0] entry_im;
+    logic signed [39:0] update_ii;
+    logic signed [39:0] update_qq;
+    logic signed [39:0] update_iq;
+    logic signed [39:0] update_qi;
+    logic signed [39:0] fine_re;
+    logic signed [39:0] fine_im;
+    logic signed [39:0] coarse_re;
+    logic signed [39:0] coarse_im;
+    logic [15:0]        rounded_re;
+    logic [15:0]        rounded_im;
+
+    assign entry_re = entry_align(entry4[31:16]);
+    assign entry_im = entry_align(entry4[15:0]);
+    assign update_ii = update_align(product_ii, a_coarse_i, b_coarse_i);
+    assign update_qq = update_align(product_qq, a_coarse_q, b_coarse_q);
+    assign update_iq = update_align(product_iq, a_coarse_i, b_coarse_q);
+    assign update_qi = update_align(product_qi, a_coarse_q, b_coarse_i);
+
+    // P - k_i conj(pi_j), with the rounding constants of both DFX ranges folded in
+    assign fine_re = entry_re - update_ii - update_qq + 40'sd128;
+    assign fine_im = entry_im - update_qi + update_iq + 40'sd128;
+    assign coarse_re = entry_re - update_ii - update_qq + 40'sd32768;
+    assign coarse_im = entry_im - update_qi + update_iq + 40'sd32768;
+
+    assign rounded_re = dfx_pick(WIDE'(fine_re >>> 8), WIDE'(coarse_re >>> 16));
+    assign rounded_im = dfx_pick(WIDE'(fine_im >>> 8), WIDE'(coarse_im >>> 16));
+
+    logic [15:0] updated_re;
+    logic [15:0] updated_im;
+
+    always_ff @(posedge lane_clk) begin
+        updated_re <= rounded_re;
+        updated_im <= rounded_im;
+    end
+
+    // Forgetting scale
+
+    logic [16:0]        factor;
+    logic signed [32:0] scaled_re;
+    logic signed [32:0] scaled_im;
+    logic [1:0]         updated_coarse6;
+    logic [1:0]         updated_coarse7;
+
+    always_comb begin
+        case (stage[5].held_count)
+            2'd0: factor = cfg_lambda_inv;
+            2'd1: factor = cfg_lambda_isqrt;
+            default: factor = 17'h10000;
+        endcase
+    end
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_re (
+        .clk     (lane_clk),
+        .a       (updated_re[14:0]),
+        .b       ({1'b0, factor}),
+        .product (scaled_re)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_im (
+        .clk     (lane_clk),
+        .a       (updated_im[14:0]),
+        .b       ({1'b0, factor}),
+        .product (scaled_im)
+    );
+
+    always_ff @(posedge lane_clk) begin
+        updated_coarse6 <= {updated_re[15], updated_im[15]};
+        updated_coarse7 <= updated_coarse6;
+    end
+
+    // dfx(X f, p + 16), taken to 32 fractional bits first
+    function automatic logic [15:0] scale_round(input logic signed [32:0] product,
+                                                input logic coarse);
+        logic signed [WIDE-1:0] wide;
+        wide = WIDE'(product);
+        if (coarse) begin
+            wide = wide <<< 8;
+        end
+        return to_dfx(wide, 32);
+    endfunction
+
+    // Write-back
+
+    logic [15:0] final_re;
+    logic [15:0] final_im;
+    logic [31:0] write_word;
+    logic [7:0]  write_count;
+    logic        write_slot;
+
+    assign final_re = scale_round(scaled_re, updated_coarse7[1]);
+    assign final_im = scale_round(scaled_im, updated_coarse7[0]);
+    assign write_slot = stage[7].valid && stage[7].update;
+
+    always_comb begin
+        if (stage[7].zero) begin
+            write_word = 32'd0;
+        end else if (reinit) begin
+            write_word = stage[7].diag ? {1'b1, cfg_init_scale, 16'd0} : 32'd0;
+        end else if (stage[7].diag) begin
+            write_word = {final_re, 16'd0};
+        end else begin
+            write_word = {final_re, final_im};
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        mat_write_data <= write_word;
+        mat_write_address <= write_count;
+    end
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mat_write_enable <= 1'b0;
+            write_count <= 8'd0;
+        end else begin
+            mat_write_enable <= write_slot;
+            if (pass_go) begin
+                write_count <= 8'd0;
+            end else if (write_slot) begin
+                write_count <= write_count + 8'd1;
+            end
+        end
+    end
+
+    // Pass status
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v_done <= 1'b0;
+            pass_done <= 1'b0;
+            held_flags <= 16'd0;
+        end else if (pass_go) begin
+            v_done <= pass_reinit;
+            pass_done <= 1'b0;
+            held_flags <= 16'd0;
+        end else begin
+            if (accumulate && stage[4].last) begin
+                v_done <= 1'b1;
+            end
+            if (write_slot && stage[7].last) begin
+                pass_done <= 1'b1;
+            end
+            // held: diagonal written as 16.0 or more
+            if (write_slot && stage[7].diag && !reinit && write_word[31]
+                && !write_word[30] && (write_word[29:28] != 2'b00)) begin
+                held_flags[stage[7].row] <= 1'b1;
+            end
+        end
+    end
+
+endmodule
