@@ -3,7 +3,7 @@
 // sequencer runs the filter, slicer and RLS engine once a symbol, and the register file on
 // clk_reg reaches the core through one request/acknowledge crossing.
 module haarlem_dfe #(
-    parameter int RLS_LANES = 3
+    parameter int RLS_LANES = 2
 ) (
     input  logic        clk_core,
     input  logic        clk_reg,

@@ -1,0 +1,76 @@
+# Haarlem-DFE flow settings, read by the top-level Makefile
+
+DESIGN_NAME     = haarlem_dfe
+DESIGN_JSON    ?= design.json
+VARIANT        ?= base
+BUILD_DIR      ?= build/$(DESIGN_NAME)/$(VARIANT)
+RLS_LANES      ?= 2
+THREADS        ?= 4
+OPENROAD       ?= openroad
+YOSYS          ?= yosys
+
+# Kit views
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_MACROS     = RM_IHPSG13_1P_256x48_c2_bm_bist \
+                  RM_IHPSG13_1P_256x32_c2_bm_bist \
+                  RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_SLOW_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Constraints
+SDC_FILE        = constraints/haarlem_dfe.sdc
+FLOW_MODE      ?= flow
+
+# Synthesis
+ABC_SCRIPT      = $(FLOW_HOME)/scripts/abc_area.script
+ABC_DRIVER_CELL = sg13g2_buf_4
+ABC_LOAD_FF     = 6
+CLOCK_PERIOD_PS = 7272
+KEEP_MODULES    = rls_lane rls_gain ff_fb_filter slicer correlator peak_picker \
+                  sample_ingress history_bank symbol_sequencer reg_file core_access \
+                  cdc_handshake
+DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 \
+                  sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 \
+                  sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlhq_1 \
+                  sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+
+# Floorplan
+CORE_UTILIZATION = 0.53
+ASPECT_RATIO     = 1.6
+NOTCH_WIDTH      = 0.35
+NOTCH_HEIGHT     = 0.45
+CORE_MARGIN_X    = 10.08
+CORE_MARGIN_Y    = 11.34
+MACRO_HALO       = 20
+PIN_CHANNEL      = 40
+PIN_CHANNEL_DENSITY = 60
+MACRO_GAP        = 40
+BANK_CHANNEL     = 60
+NOTCH_CLEARANCE  = 58
+
+# Power grid
+STRAP_WIDTH      = 2.2
+STRAP_PITCH      = 75.6
+SRAM_STRAP_WIDTH = 2.0
+SRAM_STRAP_PITCH = 20
+
+# Scan
+SCAN_CHAINS_CORE = 11
+SCAN_CHAINS_REG  = 1
+SCAN_CELL        = sg13g2_sdfrbpq_1
+
+# Placement
+PLACE_DENSITY    = 0.60
+GRT_ADJUST_M2    = 0.65
+GRT_ADJUST_M3    = 0.5
+GRT_ADJUST_UPPER = 0.15
+
+# Clock tree
+CTS_CLUSTER_SIZE = 8
+CTS_BUF_DISTANCE = 100
