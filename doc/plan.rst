@@ -285,6 +285,10 @@ RLS_LANES   slots in the fullest lane     entries     cycle budget
 4           98                            at most 35  112
 =========== ============================= =========== ==============
 
+``RLS_LANES`` is 2. The first synthesis gave 72,136 cells at two lanes and
+86,139 at three, so two lanes come nearest the plan's 31,000 (run record r01).
+A symbol then takes at most 212 cycles, 0.65 Msym/s.
+
 Each lane has one complex multiplier (four real 16 x 16 products, two
 pipeline stages), one accumulator whose add and DFX rounding close in one
 cycle, the scaler in its write-back, and 16 partial v accumulators. A pass in
@@ -322,7 +326,7 @@ Throughput
 ~~~~~~~~~~
 
 In track with back-to-back input and a ready output a symbol takes at most
-144 cycles at three lanes (0.95 Msym/s at 137.5 MHz). The testbench's workload
+212 cycles at two lanes (0.65 Msym/s at 137.5 MHz) and 144 at three. The testbench's workload
 run measures it and prints ``FIGURE cycles_per_symbol N``.
 
 Flow control
@@ -350,7 +354,7 @@ instance     macro                            count contents
 ============ ================================ ===== ===========================
 u_hist[b]    RM_IHPSG13_1P_256x48_c2_bm_bist  4     branch b history, 512 samples
 u_prof       RM_IHPSG13_1P_256x32_c2_bm_bist  1     correlation profile
-u_mat[l]     RM_IHPSG13_2P_256x32_c2_bm_bist  3     lane l's share of P
+u_mat[l]     RM_IHPSG13_2P_256x32_c2_bm_bist  2     lane l's share of P
 ============ ================================ ===== ===========================
 
 The macros give read data 5.25 ns after the clock at the slow corner, so read
