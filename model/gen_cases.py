@@ -270,11 +270,25 @@ def fourarrivals(writer):
 def starve(writer):
     decisions = 80
     config = dm.Config(mod=dm.QPSK)
-    symbols, _, samples = track(config, workload_channel(), decisions, seed=9)
+
+    # Branch 3's main arrival comes 32 samples after every other arrival, so a loop that is
+    # short of samples waits for that delay in full.
+    branches = [
+        [A(3, 0.45, 30), A(4, 0.25, -70), A(6, 0.15, 150)],
+        [A(10, 0.40, -110), A(11, 0.28, 20), A(14, 0.15, -30)],
+        [A(16, 0.42, 75), A(18, 0.22, -160), A(19, 0.16, 10)],
+        [A(52, 0.40, -20), A(20, 0.24, 100), A(17, 0.16, -120)],
+    ]
+    symbols, _, samples = track(config, branches, decisions, seed=9)
     training = dm.run_training(samples, config, decisions)
-    print(f"starve: symbol errors {symbol_errors(training, symbols, decisions)}")
+    others = [training.delays[b][m] for b in range(dm.BRANCHES) for m in range(dm.ARRIVALS)
+              if training.used[b][m] and (b, m) != (3, 0)]
+    print(f"starve: delays {training.delays}, symbol errors "
+          f"{symbol_errors(training, symbols, decisions)}")
+    assert training.used[3][0] and training.delays[3][0] == 52 and max(others) <= 20
     writer.case("starve", config, samples, training.decisions[:decisions],
-                register_checks(training), note="QPSK, for gaps in smp_valid and dec_ready")
+                register_checks(training),
+                note="QPSK, branch 3's main arrival latest at delay 52, for gaps and stalls")
 
 
 def sparse(writer):

@@ -200,13 +200,17 @@ module haarlem_dfe_tb;
   bit          samples_forbidden = 1'b0;
   int          gap_percent = 0;
   int          gap_left = 0;
+  int          sample_stop = -1;
+  int          word_spacing = 0;
+  longint      last_word_cycle = 0;
   bit          scramble = 1'b0;
 
   always @(negedge clk_core) begin : sample_source
     bit          offer;
     logic [95:0] junk;
 
-    offer = sample_enable && sample_next < samples.size();
+    offer = sample_enable && sample_next < samples.size() && (sample_stop < 0 || sample_next < sample_stop)
+            && core_cycle - last_word_cycle >= word_spacing;
     if (offer && gap_percent > 0) begin
       if (gap_left > 0) begin
         gap_left--;
@@ -231,6 +235,7 @@ module haarlem_dfe_tb;
 
     if (smp_valid && smp_ready && rst_core_n) begin
       last_progress = core_cycle;
+      last_word_cycle = core_cycle;
       if (samples_forbidden)
         fail($sformatf("sample word taken while the core is idle (offered index %0d)", sample_next));
       sample_next++;
@@ -644,11 +649,33 @@ module haarlem_dfe_tb;
     end
   endtask
 
+  task automatic wait_dry();
+    waiting_for = $sformatf("the symbol loop of %s to run out of samples", case_name);
+    do
+      @(negedge clk_core);
+    while (core_cycle - decision_cycle[$] < STALL_CYCLES);
+  endtask
+
+  // The source stops at word 160 until the loop has used up every sample it holds, and then
+  // sends words further apart than the 212-cycle symbol budget. Each symbol then waits for
+  // the sample of its latest arrival. The stop is at an even index, so that the last word
+  // taken completes its pair in the history banks.
   task automatic test_starve();
     gap_percent = 30;
     scramble = 1'b1;
     ready_percent = 60;
-    run_case(case_name_or("starve"));
+    sample_stop = 160;
+    begin_case(case_name_or("starve"), 1'b0);
+
+    wait_accepted(1);
+    ready_percent = 100;
+    wait_dry();
+    $display("starve: loop ran dry after %0d decisions with %0d sample words taken", expected_next, sample_next);
+
+    ready_percent = 60;
+    word_spacing = 240;
+    sample_stop = -1;
+    end_case();
   endtask
 
   function automatic string case_name_or(input string fallback);
