@@ -67,6 +67,7 @@ SCAN_CELL        = sg13g2_sdfrbpq_1
 
 # Placement
 PLACE_DENSITY    = 0.60
+GPL_OPTIONS     ?= -timing_driven -routability_driven
 GRT_ADJUST_M2    = 0.65
 GRT_ADJUST_M3    = 0.5
 GRT_ADJUST_UPPER = 0.15

@@ -32,7 +32,7 @@ foreach module [tee -q -s result.string select -list-mod =*] {
     }
 }
 synth -booth -top [dict get $config top] -run :fine
-synth -top [dict get $config top] -run fine:
+synth -top [dict get $config top] -run fine: -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt -purge
 
@@ -57,6 +57,7 @@ insbuf -buf sg13g2_buf_1 A X
 
 # Report by unit, then flatten
 tee -o $build/1_synth_units.txt stat -liberty $slow_lib
+setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
 tee -o $build/1_synth_check.txt check -assert -mapped

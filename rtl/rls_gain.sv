@@ -90,6 +90,9 @@ module rls_gain
     logic        pass_running;
     logic        init_pending;
     logic        initial_pass;
+    logic        reinit_running;
+    logic        go_pass;
+    logic        reinit_pass;
     logic        lane_status_valid;
     logic        all_v_done;
     logic        all_pass_done;
@@ -100,7 +103,7 @@ module rls_gain
     logic signed [33:0] a_sum;
     logic signed [33:0] a_sum_next;
 
-    assign lane_status_valid = pass_running && !pass_go;
+    assign lane_status_valid = pass_running;
     assign all_v_done = lane_status_valid && (&lane_v_done);
     assign all_pass_done = lane_status_valid && (&lane_pass_done);
     assign pass_finished = (state == G_FINISH) && all_pass_done;
@@ -112,9 +115,13 @@ module rls_gain
         end
     end
 
-    assign lane_enable = pass_running;
+    // The lanes start in the cycle of pass_start to keep the pass boundary short.
+    assign lane_enable = pass_running || go_pass;
+    assign pass_go = go_pass;
+    assign pass_reinit = go_pass ? reinit_pass : reinit_running;
     assign scale_held = held_before;
-    assign v_index = count[3:0];
+    // A lane returns the partial sum of v_index two cycles later
+    assign v_index = count[3:0] - 4'd1;
 
     // Regressors
 
@@ -182,9 +189,6 @@ module rls_gain
 
     // Pass control
 
-    logic go_pass;
-    logic reinit_pass;
-
     assign go_pass = pass_start && engine_ready;
     assign reinit_pass = init_pending || a_sum[33];
 
@@ -193,8 +197,7 @@ module rls_gain
             state <= G_IDLE;
             count <= 5'd0;
             pass_running <= 1'b0;
-            pass_go <= 1'b0;
-            pass_reinit <= 1'b0;
+            reinit_running <= 1'b0;
             init_pending <= 1'b1;
             initial_pass <= 1'b0;
             k_ready <= 1'b0;
@@ -204,7 +207,6 @@ module rls_gain
             held <= 16'd0;
             held_before <= 16'd0;
         end else begin
-            pass_go <= 1'b0;
             k_valid <= 1'b0;
             count <= count + 5'd1;
             if (engine_init) begin
@@ -216,8 +218,7 @@ module rls_gain
                 G_IDLE: begin
                     if (go_pass) begin
                         pass_running <= 1'b1;
-                        pass_go <= 1'b1;
-                        pass_reinit <= reinit_pass;
+                        reinit_running <= reinit_pass;
                         initial_pass <= init_pending;
                         k_ready <= 1'b0;
                         c_done <= reinit_pass;
@@ -235,9 +236,9 @@ module rls_gain
                     if (count == 5'd20) begin
                         k_ready <= 1'b1;
                         k_valid <= 1'b1;
-                        guard <= pass_reinit;
+                        guard <= reinit_running;
                         count <= 5'd0;
-                        state <= pass_reinit ? G_SCALE : G_CORRELATION;
+                        state <= reinit_running ? G_SCALE : G_CORRELATION;
                     end
                 end
                 G_CORRELATION: begin
@@ -268,7 +269,7 @@ module rls_gain
                         pass_running <= 1'b0;
                         init_pending <= 1'b0;
                         held_before <= held;
-                        held <= pass_reinit ? 16'd0 : lane_held;
+                        held <= reinit_running ? 16'd0 : lane_held;
                         state <= G_IDLE;
                     end
                 end
@@ -285,14 +286,45 @@ module rls_gain
     logic signed [17:0] op_b [4];
     logic signed [35:0] product [4];
 
-    for (genvar m = 0; m < 4; m++) begin : g_mult
-        pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_mult (
-            .clk     (clk),
-            .a       (op_a[m]),
-            .b       (op_b[m]),
-            .product (product[m])
-        );
-    end
+    // Operand widths follow the widest value each multiplier sees: the reciprocal
+    // steps only use multiplier 0, and the 17-bit scale factors only 0 and 1.
+    logic signed [34:0] product_0;
+    logic signed [32:0] product_1;
+    logic signed [29:0] product_2;
+    logic signed [29:0] product_3;
+
+    pipelined_multiplier #(.A_WIDTH(17), .B_WIDTH(18)) u_mult_0 (
+        .clk     (clk),
+        .a       (op_a[0][16:0]),
+        .b       (op_b[0]),
+        .product (product_0)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_mult_1 (
+        .clk     (clk),
+        .a       (op_a[1][14:0]),
+        .b       (op_b[1]),
+        .product (product_1)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_2 (
+        .clk     (clk),
+        .a       (op_a[2][14:0]),
+        .b       (op_b[2][14:0]),
+        .product (product_2)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_3 (
+        .clk     (clk),
+        .a       (op_a[3][14:0]),
+        .b       (op_b[3][14:0]),
+        .product (product_3)
+    );
+
+    assign product[0] = 36'(product_0);
+    assign product[1] = 36'(product_1);
+    assign product[2] = 36'(product_2);
+    assign product[3] = 36'(product_3);
 
     // Issue
 
@@ -386,63 +418,67 @@ module rls_gain
     assign sum_issue = (tag[4].op == OP_SCALE);
     assign sum_u_word = used[sum_tap] ? u_next[24*sum_tap +: 24] : 24'd0;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            op_a[m] = 18'd0;
+            op_b[m] = 18'd0;
+        end
         case (issue_tag.op)
             OP_MANTISSA: begin
-                op_a[0] <= 18'(mantissa);
-                op_b[0] <= 18'(seed);
+                op_a[0] = 18'(mantissa);
+                op_b[0] = 18'(seed);
             end
             OP_NEWTON: begin
-                op_a[0] <= 18'(seed);
-                op_b[0] <= 18'(correction);
+                op_a[0] = 18'(seed);
+                op_b[0] = 18'(correction);
             end
             OP_GAIN: begin
-                op_a[0] <= significand(pi_word[31:16]);
-                op_b[0] <= 18'(inverse);
-                op_a[1] <= significand(pi_word[15:0]);
-                op_b[1] <= 18'(inverse);
+                op_a[0] = significand(pi_word[31:16]);
+                op_b[0] = 18'(inverse);
+                op_a[1] = significand(pi_word[15:0]);
+                op_b[1] = 18'(inverse);
             end
             OP_CORRELATION: begin
-                op_a[0] <= significand(pi_word[31:16]);
-                op_b[0] <= 18'($signed(scaled_word[27:14]));
-                op_a[1] <= significand(pi_word[15:0]);
-                op_b[1] <= 18'($signed(scaled_word[13:0]));
-                op_a[2] <= significand(pi_word[31:16]);
-                op_b[2] <= 18'($signed(scaled_word[13:0]));
-                op_a[3] <= significand(pi_word[15:0]);
-                op_b[3] <= 18'($signed(scaled_word[27:14]));
+                op_a[0] = significand(pi_word[31:16]);
+                op_b[0] = 18'($signed(scaled_word[27:14]));
+                op_a[1] = significand(pi_word[15:0]);
+                op_b[1] = 18'($signed(scaled_word[13:0]));
+                op_a[2] = significand(pi_word[31:16]);
+                op_b[2] = 18'($signed(scaled_word[13:0]));
+                op_a[3] = significand(pi_word[15:0]);
+                op_b[3] = 18'($signed(scaled_word[27:14]));
             end
             OP_REDUCE: begin
-                op_a[0] <= significand(k_word[31:16]);
-                op_b[0] <= significand(c_word[31:16]);
-                op_a[1] <= significand(k_word[15:0]);
-                op_b[1] <= significand(c_word[15:0]);
-                op_a[2] <= significand(k_word[31:16]);
-                op_b[2] <= significand(c_word[15:0]);
-                op_a[3] <= significand(k_word[15:0]);
-                op_b[3] <= significand(c_word[31:16]);
+                op_a[0] = significand(k_word[31:16]);
+                op_b[0] = significand(c_word[31:16]);
+                op_a[1] = significand(k_word[15:0]);
+                op_b[1] = significand(c_word[15:0]);
+                op_a[2] = significand(k_word[31:16]);
+                op_b[2] = significand(c_word[15:0]);
+                op_a[3] = significand(k_word[15:0]);
+                op_b[3] = significand(c_word[31:16]);
             end
             OP_SCALE: begin
-                if (pass_reinit) begin
-                    op_a[0] <= 18'($signed(u_word[23:12]));
-                    op_a[1] <= 18'($signed(u_word[11:0]));
-                    op_b[0] <= 18'(cfg_init_scale);
-                    op_b[1] <= 18'(cfg_init_scale);
+                if (reinit_running) begin
+                    op_a[0] = 18'($signed(u_word[23:12]));
+                    op_a[1] = 18'($signed(u_word[11:0]));
+                    op_b[0] = 18'(cfg_init_scale);
+                    op_b[1] = 18'(cfg_init_scale);
                 end else begin
-                    op_a[0] <= significand(head_word[31:16]);
-                    op_a[1] <= significand(head_word[15:0]);
-                    op_b[0] <= 18'(tap_scale);
-                    op_b[1] <= 18'(tap_scale);
+                    op_a[0] = significand(head_word[31:16]);
+                    op_a[1] = significand(head_word[15:0]);
+                    op_b[0] = 18'(tap_scale);
+                    op_b[1] = 18'(tap_scale);
                 end
             end
             default: begin
             end
         endcase
         if (sum_issue) begin
-            op_a[2] <= 18'($signed(sum_u_word[23:12]));
-            op_b[2] <= significand(pi_new[31:16]);
-            op_a[3] <= 18'($signed(sum_u_word[11:0]));
-            op_b[3] <= significand(pi_new[15:0]);
+            op_a[2] = 18'($signed(sum_u_word[23:12]));
+            op_b[2] = significand(pi_new[31:16]);
+            op_a[3] = 18'($signed(sum_u_word[11:0]));
+            op_b[3] = significand(pi_new[15:0]);
         end
     end
 
@@ -560,19 +596,11 @@ module rls_gain
         v_late_im <= v_sum_im;
     end
 
-    logic signed [33:0] v_aligned_re;
-    logic signed [33:0] v_aligned_im;
-
-    always_ff @(posedge clk) begin
-        v_aligned_re <= v_late_re;
-        v_aligned_im <= v_late_im;
-    end
-
     always_ff @(posedge clk) begin
         // k parts before rounding
         gain_shifted_i <= 34'(product[0] >>> shift_i);
         gain_shifted_q <= 34'(product[1] >>> shift_q);
-        gain_zero <= pass_reinit || !used[tag[3].tap];
+        gain_zero <= reinit_running || !used[tag[3].tap];
 
         // c = pi^H u''
         if (state == G_GAIN) begin
@@ -589,9 +617,9 @@ module rls_gain
         end
 
         // t = v - k c
-        t_re <= v_aligned_re - align_reduce(product[0], tag[3].coarse_i, c_word[31])
+        t_re <= v_late_re - align_reduce(product[0], tag[3].coarse_i, c_word[31])
                 + align_reduce(product[1], tag[3].coarse_q, c_word[15]);
-        t_im <= v_aligned_im - align_reduce(product[2], tag[3].coarse_i, c_word[15])
+        t_im <= v_late_im - align_reduce(product[2], tag[3].coarse_i, c_word[15])
                 - align_reduce(product[3], tag[3].coarse_q, c_word[31]);
     end
 
@@ -620,8 +648,8 @@ module rls_gain
     endfunction
 
     always_ff @(posedge clk) begin
-        pi_new <= {scale_round(product[0], tag[3].coarse_i, pass_reinit),
-                   scale_round(product[1], tag[3].coarse_q, pass_reinit)};
+        pi_new <= {scale_round(product[0], tag[3].coarse_i, reinit_running),
+                   scale_round(product[1], tag[3].coarse_q, reinit_running)};
     end
 
     // next a_sum
@@ -699,8 +727,6 @@ module rls_gain
     logic [2:0]         u_stage;
     logic [11:0]        u_part;
     logic [16:0]        u_factor;
-    logic signed [11:0] u_operand;
-    logic signed [16:0] u_factor_reg;
     logic signed [29:0] u_product;
     logic [13:0]        u_first;
     logic               u_push;
@@ -748,15 +774,10 @@ module rls_gain
         end
     end
 
-    always_ff @(posedge clk) begin
-        u_operand <= $signed(u_part);
-        u_factor_reg <= $signed(u_factor);
-    end
-
     pipelined_multiplier #(.A_WIDTH(12), .B_WIDTH(18)) u_scale_mult (
         .clk     (clk),
-        .a       (u_operand),
-        .b       ({1'b0, u_factor_reg}),
+        .a       (u_part),
+        .b       ({1'b0, u_factor}),
         .product (u_product)
     );
 

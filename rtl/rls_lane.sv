@@ -48,7 +48,7 @@ module rls_lane
     localparam logic [3:0] FIRST_ROW = 4'(FIRST_ENTRY / TAPS);
     localparam logic [3:0] FIRST_COL = 4'(FIRST_ENTRY % TAPS);
     localparam logic [7:0] LAST_ADDRESS = 8'(ENTRY_COUNT - 1);
-    localparam int STAGES = 7;
+    localparam int STAGES = 8;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -181,34 +181,31 @@ module rls_lane
         end
     end
 
-    // Operand selection, registered
+    // Operand selection, registered at the multiplier inputs
 
     logic [3:0]  b_index;
     logic [27:0] u_word;
+    logic [31:0] a_operand;
     logic [31:0] b_operand;
-    logic [31:0] k_operand;
 
-    assign b_index = (stage[1].update || !stage[1].second) ? stage[1].col : stage[1].row;
+    assign b_index = (stage[2].update || !stage[2].second) ? stage[2].col : stage[2].row;
     assign u_word = u_scaled[28*b_index +: 28];
+    assign a_operand = stage[2].update ? k_data[32*stage[2].row +: 32] : mat_read_data;
 
-    always_ff @(posedge lane_clk) begin
-        if (stage[1].update) begin
-            b_operand <= pi_data[32*b_index +: 32];
+    always_comb begin
+        if (stage[2].update) begin
+            b_operand = pi_data[32*b_index +: 32];
         end else begin
-            b_operand <= {1'b0, u_word[27], u_word[27:14], 1'b0, u_word[13], u_word[13:0]};
+            b_operand = {1'b0, u_word[27], u_word[27:14], 1'b0, u_word[13], u_word[13:0]};
         end
-        k_operand <= k_data[32*stage[1].row +: 32];
     end
 
     // Complex multiplier
 
-    logic [31:0]        a_operand;
     logic signed [29:0] product_ii;
     logic signed [29:0] product_qq;
     logic signed [29:0] product_iq;
     logic signed [29:0] product_qi;
-
-    assign a_operand = stage[2].update ? k_operand : mat_read_data;
 
     pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_ii (
         .clk     (lane_clk),
@@ -241,39 +238,34 @@ module rls_lane
     // exponents and the entry as read, in step with the products
     logic [3:0]  exponents3;
     logic [3:0]  exponents4;
+    logic [3:0]  exponents5;
     logic [31:0] entry3;
     logic [31:0] entry4;
+    logic [31:0] entry5;
 
     always_ff @(posedge lane_clk) begin
         exponents3 <= {a_operand[31], a_operand[15], b_operand[31], b_operand[15]};
         exponents4 <= exponents3;
+        exponents5 <= exponents4;
         entry3 <= mat_read_data;
         entry4 <= entry3;
+        entry5 <= entry4;
     end
 
-    // V accumulation
+    // V contributions
 
     logic               a_coarse_i;
     logic               a_coarse_q;
     logic               b_coarse_i;
     logic               b_coarse_q;
-    logic               accumulate;
-    logic [3:0]         target;
     logic signed [33:0] term_ii;
     logic signed [33:0] term_qq;
     logic signed [33:0] term_iq;
     logic signed [33:0] term_qi;
-    logic signed [33:0] v_re [16];
-    logic signed [33:0] v_im [16];
-    logic signed [33:0] old_re;
-    logic signed [33:0] old_im;
-    logic signed [33:0] new_re;
-    logic signed [33:0] new_im;
-    logic [67:0]        v_bus;
-    logic [3:0]         v_select;
-    logic               clear_v;
+    logic signed [33:0] contribution_re;
+    logic signed [33:0] contribution_im;
 
-    assign {a_coarse_i, a_coarse_q, b_coarse_i, b_coarse_q} = exponents4;
+    assign {a_coarse_i, a_coarse_q, b_coarse_i, b_coarse_q} = exponents5;
 
     function automatic logic signed [33:0] vector_align(input logic signed [29:0] product,
                                                         input logic coarse);
@@ -287,44 +279,91 @@ module rls_lane
     assign term_iq = vector_align(product_iq, a_coarse_i);
     assign term_qi = vector_align(product_qi, a_coarse_q);
 
-    assign accumulate = stage[4].valid && !stage[4].update;
-    assign target = stage[4].second ? stage[4].col : stage[4].row;
-    assign v_select = accumulate ? target : v_index;
-    assign old_re = v_re[v_select];
-    assign old_im = v_im[v_select];
-
     // P u'' on the first slot of an entry, conj(P) u'' on the second
-    always_comb begin
-        if (stage[4].second) begin
-            new_re = old_re + term_ii + term_qq;
-            new_im = old_im + term_iq - term_qi;
+    always_ff @(posedge lane_clk) begin
+        if (stage[5].second) begin
+            contribution_re <= term_ii + term_qq;
+            contribution_im <= term_iq - term_qi;
         end else begin
-            new_re = old_re + term_ii - term_qq;
-            new_im = old_im + term_iq + term_qi;
+            contribution_re <= term_ii - term_qq;
+            contribution_im <= term_iq + term_qi;
         end
     end
 
-    assign clear_v = pass_go;
-    assign v_bus = clear_v ? 68'd0 : {new_re, new_im};
+    // V accumulation
 
-    // Each accumulator pair has its own clock gate, so the shared bus needs no hold mux.
-    for (genvar i = 0; i < TAPS; i++) begin : g_v
-        logic bank_clk;
+    // The accumulator is read one stage ahead of the add, so the 16-way read mux
+    // stays out of the one-cycle loop. Back-to-back slots into the same tap (a
+    // diagonal followed by the next entry of its row) take the previous sum instead.
+    logic               read_slot;
+    logic [3:0]         read_target;
+    logic [3:0]         v_select;
+    logic signed [33:0] v_re [16];
+    logic signed [33:0] v_im [16];
+    logic signed [33:0] read_re;
+    logic signed [33:0] read_im;
+    logic               accumulate;
+    logic [3:0]         target;
+    logic               repeat_target;
+    logic signed [33:0] sum_re;
+    logic signed [33:0] sum_im;
+    logic signed [33:0] last_re;
+    logic signed [33:0] last_im;
+    logic [67:0]        v_bus;
+    logic               clear_v;
 
-        clock_gate u_bank_gate (
-            .clk         (lane_clk),
-            .enable      (clear_v || (accumulate && (target == 4'(i)))),
-            .test_enable (scan_en),
-            .gated_clk   (bank_clk)
-        );
+    assign read_slot = stage[5].valid && !stage[5].update;
+    assign read_target = stage[5].second ? stage[5].col : stage[5].row;
+    assign accumulate = stage[6].valid && !stage[6].update;
+    assign target = stage[6].second ? stage[6].col : stage[6].row;
+    assign v_select = read_slot ? read_target : v_index;
 
-        always_ff @(posedge bank_clk) begin
-            {v_re[i], v_im[i]} <= v_bus;
+    always_ff @(posedge lane_clk) begin
+        read_re <= v_re[v_select];
+        read_im <= v_im[v_select];
+        repeat_target <= read_slot && accumulate && (read_target == target);
+    end
+
+    assign v_partial = {read_re, read_im};
+
+    always_comb begin
+        if (repeat_target) begin
+            sum_re = last_re + contribution_re;
+            sum_im = last_im + contribution_im;
+        end else begin
+            sum_re = read_re + contribution_re;
+            sum_im = read_im + contribution_im;
         end
     end
 
     always_ff @(posedge lane_clk) begin
-        v_partial <= {old_re, old_im};
+        last_re <= sum_re;
+        last_im <= sum_im;
+    end
+
+    assign clear_v = pass_go;
+    assign v_bus = clear_v ? 68'd0 : {sum_re, sum_im};
+
+    // Each accumulator pair has its own clock gate, so the shared bus needs no hold mux.
+    // A lane never adds into a tap below its first row, and those read as 0.
+    for (genvar i = 0; i < TAPS; i++) begin : g_v
+        if (i >= FIRST_ROW) begin : g_bank
+            logic bank_clk;
+
+            clock_gate u_bank_gate (
+                .clk         (lane_clk),
+                .enable      (clear_v || (accumulate && (target == 4'(i)))),
+                .test_enable (scan_en),
+                .gated_clk   (bank_clk)
+            );
+
+            always_ff @(posedge bank_clk) begin
+                {v_re[i], v_im[i]} <= v_bus;
+            end
+        end else begin : g_unused
+            assign v_re[i] = 34'd0;
+            assign v_im[i] = 34'd0;
+        end
     end
 
     // Update, rounded to DFX in the same cycle
@@ -360,8 +399,8 @@ module rls_lane
     logic [15:0]        rounded_re;
     logic [15:0]        rounded_im;
 
-    assign entry_re = entry_align(entry4[31:16]);
-    assign entry_im = entry_align(entry4[15:0]);
+    assign entry_re = entry_align(entry5[31:16]);
+    assign entry_im = entry_align(entry5[15:0]);
     assign update_ii = update_align(product_ii, a_coarse_i, b_coarse_i);
     assign update_qq = update_align(product_qq, a_coarse_q, b_coarse_q);
     assign update_iq = update_align(product_iq, a_coarse_i, b_coarse_q);
@@ -376,21 +415,14 @@ module rls_lane
     assign rounded_re = dfx_pick(WIDE'(fine_re >>> 8), WIDE'(coarse_re >>> 16));
     assign rounded_im = dfx_pick(WIDE'(fine_im >>> 8), WIDE'(coarse_im >>> 16));
 
-    logic [15:0] updated_re;
-    logic [15:0] updated_im;
-
-    always_ff @(posedge lane_clk) begin
-        updated_re <= rounded_re;
-        updated_im <= rounded_im;
-    end
-
     // Forgetting scale
 
     logic [16:0]        factor;
     logic signed [32:0] scaled_re;
     logic signed [32:0] scaled_im;
-    logic [1:0]         updated_coarse6;
-    logic [1:0]         updated_coarse7;
+    logic [1:0]         rounded_coarse6;
+    logic [1:0]         rounded_coarse7;
+    logic [1:0]         rounded_coarse8;
 
     always_comb begin
         case (stage[5].held_count)
@@ -402,21 +434,22 @@ module rls_lane
 
     pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_re (
         .clk     (lane_clk),
-        .a       (updated_re[14:0]),
+        .a       (rounded_re[14:0]),
         .b       ({1'b0, factor}),
         .product (scaled_re)
     );
 
     pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_im (
         .clk     (lane_clk),
-        .a       (updated_im[14:0]),
+        .a       (rounded_im[14:0]),
         .b       ({1'b0, factor}),
         .product (scaled_im)
     );
 
     always_ff @(posedge lane_clk) begin
-        updated_coarse6 <= {updated_re[15], updated_im[15]};
-        updated_coarse7 <= updated_coarse6;
+        rounded_coarse6 <= {rounded_re[15], rounded_im[15]};
+        rounded_coarse7 <= rounded_coarse6;
+        rounded_coarse8 <= rounded_coarse7;
     end
 
     // dfx(X f, p + 16), taken to 32 fractional bits first
@@ -438,16 +471,16 @@ module rls_lane
     logic [7:0]  write_count;
     logic        write_slot;
 
-    assign final_re = scale_round(scaled_re, updated_coarse7[1]);
-    assign final_im = scale_round(scaled_im, updated_coarse7[0]);
-    assign write_slot = stage[7].valid && stage[7].update;
+    assign final_re = scale_round(scaled_re, rounded_coarse8[1]);
+    assign final_im = scale_round(scaled_im, rounded_coarse8[0]);
+    assign write_slot = stage[8].valid && stage[8].update;
 
     always_comb begin
-        if (stage[7].zero) begin
+        if (stage[8].zero) begin
             write_word = 32'd0;
         end else if (reinit) begin
-            write_word = stage[7].diag ? {1'b1, cfg_init_scale, 16'd0} : 32'd0;
-        end else if (stage[7].diag) begin
+            write_word = stage[8].diag ? {1'b1, cfg_init_scale, 16'd0} : 32'd0;
+        end else if (stage[8].diag) begin
             write_word = {final_re, 16'd0};
         end else begin
             write_word = {final_re, final_im};
@@ -485,16 +518,16 @@ module rls_lane
             pass_done <= 1'b0;
             held_flags <= 16'd0;
         end else begin
-            if (accumulate && stage[4].last) begin
+            if (accumulate && stage[6].last) begin
                 v_done <= 1'b1;
             end
-            if (write_slot && stage[7].last) begin
+            if (write_slot && stage[8].last) begin
                 pass_done <= 1'b1;
             end
             // held: diagonal written as 16.0 or more
-            if (write_slot && stage[7].diag && !reinit && write_word[31]
+            if (write_slot && stage[8].diag && !reinit && write_word[31]
                 && !write_word[30] && (write_word[29:28] != 2'b00)) begin
-                held_flags[stage[7].row] <= 1'b1;
+                held_flags[stage[8].row] <= 1'b1;
             end
         end
     end

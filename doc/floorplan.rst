@@ -1,0 +1,176 @@
+Haarlem-DFE floorplan and clocking
+==================================
+
+Haarlem-DFE is placed as one flat block with an L outline. Samples from the
+receive front end enter on the two inner edges of the notch at the northeast,
+land in the four history banks around the bend of the L, and feed the
+correlator and the feedforward filter there. The RLS lanes work against their
+matrix RAMs on the south edge, with the gain unit and the filter between them
+in the middle of the west part. Decisions leave on the west edge, and the
+register port, both clocks, both resets and the scan ports enter on the south
+edge between the matrix RAMs and the profile RAM. Every number below comes from
+``make place`` on the RTL at two lanes (``RLS_LANES`` = 2), unless it says
+otherwise.
+
+Outline
+-------
+
+The outline is computed by ``flow/floorplan.tcl`` from the synthesized
+netlist, after the flip-flops have become scan flip-flops and with one tie cell
+for every tie load. Standard cells and SRAMs together fill 53% of the L core:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_sram) / 0.53
+   H = sqrt(A_core / (1.6 * (1 - 0.35 * 0.45)))      W = 1.6 H
+   notch = 0.35 W by 0.45 H
+
+For the first placed run A_cells was 1,344,770 um2 and A_sram 525,421 um2, so
+the L core is 3,528,662 um2. The width and height are rounded to the 0.48 um
+site and the 3.78 um row, and the core keeps 10.08 um (x) and 11.34 um (y) from
+the die edge for the pins.
+
+============== ===================== =====================
+item           die (um)              core (um)
+============== ===================== =====================
+bounding box   2,608.80 x 1,640.52   2,588.64 x 1,617.84
+notch          906.24 x 729.54       906.24 x 729.54
+inner corner   (1,702.56, 910.98)    (1,692.48, 899.64)
+============== ===================== =====================
+
+The die is the L polygon itself. ``initialize_floorplan`` takes it and cuts
+the rows at the notch, so no blockage is needed there.
+
+The width has a floor of two matrix RAMs, their 40 um gap, 250 um of pins and
+the profile RAM, and the east arm has a floor of the bank stack. Both are far
+below the present outline, but they hold if the logic shrinks.
+
+Memories
+--------
+
+The SRAMs block Metal1 to Metal4 and have all their signal pins on one long
+edge, so every macro sits against a core edge or in a stack along one, with its
+pin edge toward the logic that uses it. ``flow/macros.tcl`` finds each SRAM by
+its master and the index in its instance name, and places it by offsets from
+the core edges and the inner corner of the notch.
+
+=========== ================================ ============================================ ====== ======================
+instance    macro                            place                                        orient lower left (um)
+=========== ================================ ============================================ ====== ======================
+u_mat[0]    RM_IHPSG13_2P_256x32_c2_bm_bist  south edge, west corner                      MX     (10.08, 11.34)
+u_mat[1]    RM_IHPSG13_2P_256x32_c2_bm_bist  south edge, 40 um east of u_mat[0]           MX     (752.64, 11.34)
+u_hist[0]   RM_IHPSG13_1P_256x48_c2_bm_bist  north edge of the west arm, against notch    R0     (1,095.84, 1,508.22)
+u_hist[1]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, top 58 um below the notch         R0     (2,002.08, 721.98)
+u_hist[2]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[1]     R0     (2,002.08, 540.54)
+u_hist[3]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[2]     R0     (2,002.08, 362.88)
+u_prof      RM_IHPSG13_1P_256x32_c2_bm_bist  south edge, east corner                      MX     (2,182.08, 11.34)
+=========== ================================ ============================================ ====== ======================
+
+MX puts the pins on top, R0 at the bottom. The 58 um under the notch leave room
+for the sample pins of branches 1 to 3, and u_prof faces up into the channel of
+u_hist[3], which it shares. A third lane would put u_mat[2] at the northwest
+corner facing down, and the script places it there when the netlist has it. A
+fourth lane has no place on the south edge and needs a new floorplan.
+
+Each SRAM has a hard placement blockage of 20 um on its three plain sides. Its
+pin edge has a channel 40 um deep that global placement fills to at most 60%,
+so that the hold buffers on the SRAM inputs fit there now and in the ECO. The
+detailed placer reads a partial blockage as a hard one and cannot legalize the
+read-data registers beside the pins, so the channel blockages are removed
+after global placement. ``scripts/check_floorplan.py`` measures the density
+that is left (31% at most in the first run).
+
+Pins
+----
+
+``flow/pins.tcl`` spreads each group in order along its edge, centred on the
+free span between the SRAM halos, at 5.04 um or less. Horizontal edges take
+Metal2 pins on the 0.48 um track grid, vertical edges Metal3 pins on the
+0.42 um grid.
+
+======================================== ================ ============================
+ports                                    edge             span
+======================================== ================ ============================
+smp_ready, smp_valid, smp_data[23:0]     notch, west side between the notch corner and u_hist[0]
+smp_data[95:24]                          notch, south side over u_hist[1], left to right
+dec_ready, dec_valid, dec_first,         west             between the matrix RAMs
+dec_mode, dec_bits, dec_soft
+scan_in, scan_en, scan_mode, rst_core_n, south            between u_mat[1] and u_prof
+clk_core, clk_reg, rst_reg_n, reg_*,
+scan_out
+======================================== ================ ============================
+
+Power grid
+----------
+
+The grid has Metal1 rails of 0.44 um on every row, TopMetal1 straps of 2.2 um
+every 75.6 um running north to south over the whole L, and Metal5 straps of
+2 um every 20 um across each SRAM. The Metal5 straps join the upright Metal4
+supply bars of the SRAM (VDD!, VDDARRAY! and VSS!) to the TopMetal1 straps
+above. The TopMetal1 straps are the block's supply pins, and the chip joins
+them from TopMetal2. Nothing of the block is drawn on TopMetal2.
+
+The strap pitch comes from the static drop limit of 3% (36 mV at 1.2 V) for
+each rail. We do not know where the chip grid will feed the straps, so we take
+the worst case that it feeds them only at their two ends, and give the block
+half of the limit, 18 mV, leaving the rest for the chip grid.
+
+- Power. ``report_power`` on the floorplan netlist at the typical corner, with
+  an input activity of 0.2, gave 183 mW (131 mW of it in the flip-flops). With
+  the clock tree to come we design for 250 mW, so 0.21 A at 1.2 V.
+- Current density. Spread over the logic area (the L core less the SRAMs,
+  about 3.0 mm2) this is J = 7.0e-8 A/um2.
+- Strap. A TopMetal1 strap of width w = 2.2 um has r = 0.021 / 2.2 =
+  9.5e-3 ohm/um and carries the current of a band as wide as the pitch p.
+  Fed at both ends of a length L, it drops J p r L^2 / 8 at its middle.
+- With L = 1,618 um (the west arm) and 18 mV this gives p <= 82 um. The grid
+  uses p = 75.6 um (20 rows), which drops 16.5 mV (1.4%) in that worst case.
+- Rails. A Metal1 rail (r = 0.307 ohm/um) serves one row height, 2.6e-7 A/um.
+  Between straps 75.6 um apart it drops 0.06 mV, and each via stack down to
+  it carries 20 uA. Both are negligible.
+
+Fed along the whole strap, as the pins allow, the drop is well under 1 mV. The
+SRAMs draw about 1 mW each, so their Metal5 straps add nothing measurable.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge, between u_mat[1] and u_prof, next to
+the register file. The tree itself is built after placement (``make cts``).
+
+clk_core reaches 10,646 flip-flops, the clock pins of the seven SRAMs and 58
+clock gates: 30 in the two lanes (their pipelines and the partial v sums), 16
+on the filter taps, 6 in the gain unit, 2 in the ingress, 1 on the correlator
+and 3 in the crossing. The plan for the tree is:
+
+- fanout of 8 at most on every clock net, as the Liberty limit binds the tree
+  as well, so leaf clusters of 8 sinks and buffers about 100 um apart at the
+  root;
+- each SRAM clock pin balanced with the read-data register beside its pins,
+  since the read path has about 1 ns left at the slow corner and cannot absorb
+  skew in either direction;
+- gated branches built behind their gates and balanced against the free
+  branches, with at most 150 ps of skew at the slow corner and the insertion
+  delay recorded;
+- the SDC read again once the tree exists, so that the port budgets count from
+  the mean clock arrival, and then setup and hold repair at both corners.
+
+clk_reg reaches only the register file and its side of the crossing (272
+flip-flops) near the south pins, and gets a short tree of its own.
+
+Scan
+----
+
+Every flip-flop is an ``sg13g2_sdfrbpq`` scan flip-flop, replaced before the
+power grid is built. Until the chains exist each scan input takes the
+flip-flop's own output, so that no pin floats. After global placement
+``flow/scan_stitch.tcl`` orders the flip-flops of each clock along 60 um bands,
+west to east and back, and cuts the order into equal chains: chains 0 to 10 on
+clk_core and chain 11 on clk_reg. A chain never ends on the first stage of a
+synchronizer, and its last flip-flop drives scan_out through a buffer placed
+beside it.
+
+With 10,918 flip-flops the clk_core chains hold 968 each, over the limit of
+800, and the floorplan check fails on them. Eleven chains under 800 hold at
+most 8,789 flip-flops, so either the flip-flop count falls or the chain count
+grows with new scan ports.

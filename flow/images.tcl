@@ -1,0 +1,28 @@
+# Layout pictures of the placed database, run under the GUI
+source flow/setup.tcl
+read_db $build/3_place.odb
+gui::fit
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width 1600 [file normalize $build/3_place.png]
+
+# Congestion after global routing
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+global_route -allow_congestion
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -area $area -width 1600 [file normalize $build/3_place_congestion.png]

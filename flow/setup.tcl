@@ -1,0 +1,143 @@
+# Kit views, corners and helpers shared by every stage
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+
+# Libraries
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+foreach slow $::env(SRAM_SLOW_LIBS) fast $::env(SRAM_FAST_LIBS) {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+}
+
+# Stop on a constraint that names nothing or leaves an endpoint untimed
+proc read_constraints {mode} {
+    set ::MODE $mode
+    tee -quiet -variable messages [list read_sdc $::env(SDC_FILE)]
+    puts $messages
+    if {[regexp {WARNING STA-\d+\][^\n]*(not found|no .* match|matches nothing)} $messages line]} {
+        error "constraints: $line"
+    }
+    check_constraints
+}
+
+proc check_constraints {} {
+    tee -quiet -variable setup [list check_setup -verbose -unconstrained_endpoints -no_clock \
+        -generated_clocks -loops]
+    if {[string trim $setup] ne ""} {
+        puts $setup
+        error "constraints: check_setup is not clean in mode $::MODE"
+    }
+}
+
+# Cells the flow must not add, constraints and wire models
+proc prepare_design {mode} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdfbbp_1
+        sg13g2_sdfrbp_* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+    read_constraints $mode
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_stage {name mode} {
+    read_db $::build/$name.odb
+    prepare_design $mode
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_verilog $::build/$name.v
+}
+
+# Every instance joined to both supplies, every supply net joined to the grid
+proc check_supplies {args} {
+    set missing 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+                incr missing
+            }
+        }
+    }
+    if {$missing} {
+        error "supplies: $missing supply pins unconnected"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Core bounding box and the inner corner of the notch, in database units
+proc core_outline {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inner [list [$core xMax] [$core yMax]]
+    set points [[$block getCoreAreaPolygon] getPoints]
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set x [[$points get $index] getX]
+        set y [[$points get $index] getY]
+        if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
+            set inner [list $x $y]
+        }
+    }
+    return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] {*}$inner]
+}
+
+# SRAMs inside the L, on the site grid and clear of each other
+proc check_macros {} {
+    lassign [core_outline] x0 y0 x1 y1 inner_x inner_y
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set site [expr {round(0.48 * $dbu)}]
+    set row [expr {round(3.78 * $dbu)}]
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            lappend faults "[$inst getName] is not placed"
+            continue
+        }
+        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1
+            || ([$box xMax] > $inner_x && [$box yMax] > $inner_y)} {
+            lappend faults "[$inst getName] leaves the core"
+        }
+        if {[$box xMin] % $site || ([$box yMin] - $y0) % $row} {
+            lappend faults "[$inst getName] is off the site grid"
+        }
+        foreach other $macros {
+            if {[$other getName] <= [$inst getName]} {
+                continue
+            }
+            set near [$other getBBox]
+            if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]
+                && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
+                lappend faults "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $macros] == 0} {
+        lappend faults "no SRAM in the design"
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {; }]"
+    }
+    puts "macros: [llength $macros] SRAMs legal"
+}

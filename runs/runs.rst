@@ -1,0 +1,13 @@
+Runs
+====
+
+One row a run that decided something. Setup and hold are worst slacks at the
+slow corner in ns (func mode, ideal clocks before the clock tree); TNS in ns;
+area is standard-cell area in mm2.
+
+===== ===================== ========= ========== ======== ========== ====== ======= ======================================
+run   stage reached         WNS       TNS        hold     overflow   DRC    area    record
+===== ===================== ========= ========== ======== ========== ====== ======= ======================================
+r01   synthesis             n/a       n/a        n/a      n/a        n/a    1.23    r01_first_synthesis.rst (lane count)
+r02   detailed placement    -5.305    -3275.4    -0.725   not run    n/a    1.53    r02_first_placement.rst
+===== ===================== ========= ========== ======== ========== ====== ======= ======================================
