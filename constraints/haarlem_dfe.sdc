@@ -45,8 +45,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port environment
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.030 [all_outputs]
+# In func only the stream and register ports have a stated driver and load; clocks,
+# resets and scan ports keep the ideal defaults there, and in shift every port sees
+# the tester.
+if {$mode eq "shift"} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_load 0.030 [all_outputs]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {smp_valid smp_data[*] dec_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    set_load 0.030 [get_ports {smp_ready dec_valid dec_bits[*] dec_soft[*] dec_mode dec_first reg_ack reg_rdata[*]}]
+}
 set_max_transition 1.2 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -85,9 +93,9 @@ set_input_delay {*}$reg_outside -min 0.0 $register_inputs
 set_output_delay {*}$reg_outside -max $register_budget $register_outputs
 set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 
-# Scan ports, chains 0 to 10 on clk_core and 11 on clk_reg
-for {set chain 0} {$chain < 12} {incr chain} {
-    if {$chain < 11} {
+# Scan ports, chains 0 to 15 on clk_core and 16 on clk_reg
+for {set chain 0} {$chain < 17} {incr chain} {
+    if {$chain < 16} {
         set outside $core_outside
     } else {
         set outside $reg_outside

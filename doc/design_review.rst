@@ -30,7 +30,7 @@ R8           Decision stream showed no modulation change or new     medium   ``d
              training
 R9           SRAM input hold is worst at the slow corner            low      hold repaired at both corners in the           placed and routed timing at both corners;
                                                                               low-density pin channels                       hold-buffer share script
-R10          Standard-cell area and scan chain count too low        medium   area re-estimated, 12 chains                   first synthesis and floorplan; the
+R10          Standard-cell area and scan chain count too low        medium   area re-estimated, 17 chains                   first synthesis and floorplan; the
                                                                                                                              floorplan check in CI
 R11          ECO targets cannot go into the base limits             high     the ECO variant's own file and SDC             ECO sign-off run (not built yet)
 R12          Locked cell ceiling of 62,000 is twice the estimate    medium   not changed; the size is held by the lane      first synthesis count, reported against
@@ -42,8 +42,9 @@ S2           The abs(re) + abs(im) metric can drop the strongest    medium   pro
              of four arrivals
 S3           An asynchronously asserted reset could still pass      medium   held data never reset; gating by a copy of     ``test=resets``
              reset data or race the gating signal                             the other reset synchronized on both edges
-S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      model test (``model/test_model.py``);
-             gain and reused the old pi                                       both reinitialised in the same pass            the bench has no input that reaches it
+S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      ``test=workload`` (four reinitialisations
+             gain and reused the old pi                                       both reinitialised in the same pass            in 300 symbols, compared bit for bit);
+                                                                                                                             model test
 S5           Rounding in the imaginary part of P's diagonal grows   medium   diagonal imaginary part written as 0; alpha    every bench run compares against the
              without limit                                                    uses the real part of u^H pi only              bit-true model
 ============ ====================================================== ======== ============================================== ==========================================

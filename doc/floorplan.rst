@@ -103,31 +103,33 @@ scan_out
 Power grid
 ----------
 
-The grid has Metal1 rails of 0.44 um on every row, TopMetal1 straps of 2.2 um
+The grid has Metal1 rails of 0.44 um on every row, TopMetal1 straps of 4.4 um
 every 75.6 um running north to south over the whole L, and Metal5 straps of
 2 um every 20 um across each SRAM. The Metal5 straps join the upright Metal4
 supply bars of the SRAM (VDD!, VDDARRAY! and VSS!) to the TopMetal1 straps
 above. The TopMetal1 straps are the block's supply pins, and the chip joins
 them from TopMetal2. Nothing of the block is drawn on TopMetal2.
 
-The strap pitch comes from the static drop limit of 3% (36 mV at 1.2 V) for
-each rail. We do not know where the chip grid will feed the straps, so we take
-the worst case that it feeds them only at their two ends, and give the block
-half of the limit, 18 mV, leaving the rest for the chip grid.
+The strap width and pitch come from the static drop limit of 3% (36 mV at
+1.2 V) for each rail. We do not know where the chip grid will feed the straps,
+so we take the worst case that it feeds them only at their two ends, and give
+the block half of the limit, 18 mV, leaving the rest for the chip grid.
 
-- Power. ``report_power`` on the floorplan netlist at the typical corner, with
-  an input activity of 0.2, gave 183 mW (131 mW of it in the flip-flops). With
-  the clock tree to come we design for 250 mW, so 0.21 A at 1.2 V.
+- Power. ``make report-place`` gives 445 mW at the slow corner with an
+  activity of 0.2 on every input, with placement wires and no clock tree. We
+  design for 0.45 A.
 - Current density. Spread over the logic area (the L core less the SRAMs,
-  about 3.0 mm2) this is J = 7.0e-8 A/um2.
-- Strap. A TopMetal1 strap of width w = 2.2 um has r = 0.021 / 2.2 =
-  9.5e-3 ohm/um and carries the current of a band as wide as the pitch p.
-  Fed at both ends of a length L, it drops J p r L^2 / 8 at its middle.
-- With L = 1,618 um (the west arm) and 18 mV this gives p <= 82 um. The grid
-  uses p = 75.6 um (20 rows), which drops 16.5 mV (1.4%) in that worst case.
-- Rails. A Metal1 rail (r = 0.307 ohm/um) serves one row height, 2.6e-7 A/um.
-  Between straps 75.6 um apart it drops 0.06 mV, and each via stack down to
-  it carries 20 uA. Both are negligible.
+  3.19 mm2) this is J = 1.41e-7 A/um2.
+- Strap. A TopMetal1 strap of width w has r = 0.021 / w ohm/um and carries the
+  current of a band as wide as the pitch p. Fed at both ends of a length L, it
+  drops J p r L^2 / 8 at its middle, so the drop follows p / w.
+- With L = 1,659 um (the west arm) and 18 mV this needs p / w <= 17.7. The
+  kit's stock straps (2.2 um every 75.6 um, 34.4) would drop 35 mV, so the
+  straps are 4.4 um wide at the same pitch of 20 rows (17.2), which drops
+  17.5 mV (1.5%) in that worst case.
+- Rails. A Metal1 rail (r = 0.307 ohm/um) serves one row height, 5.3e-7 A/um.
+  Between straps 75.6 um apart it drops 0.12 mV, and each via stack down to
+  it carries 40 uA. Both are negligible.
 
 Fed along the whole strap, as the pins allow, the drop is well under 1 mV. The
 SRAMs draw about 1 mW each, so their Metal5 straps add nothing measurable.
@@ -165,12 +167,11 @@ Every flip-flop is an ``sg13g2_sdfrbpq`` scan flip-flop, replaced before the
 power grid is built. Until the chains exist each scan input takes the
 flip-flop's own output, so that no pin floats. After global placement
 ``flow/scan_stitch.tcl`` orders the flip-flops of each clock along 60 um bands,
-west to east and back, and cuts the order into equal chains: chains 0 to 10 on
-clk_core and chain 11 on clk_reg. A chain never ends on the first stage of a
+west to east and back, and cuts the order into equal chains: chains 0 to 15 on
+clk_core and chain 16 on clk_reg. A chain never ends on the first stage of a
 synchronizer, and its last flip-flop drives scan_out through a buffer placed
 beside it.
 
-With 10,918 flip-flops the clk_core chains hold 968 each, over the limit of
-800, and the floorplan check fails on them. Eleven chains under 800 hold at
-most 8,789 flip-flops, so either the flip-flop count falls or the chain count
-grows with new scan ports.
+The first placements held about 11,900 scan flip-flops, so eleven core chains
+would have held over 1,000 each. With sixteen core chains each holds about
+730, under the limit of 800.

@@ -34,8 +34,8 @@ reg_ack            out   1      clk_reg    access done, one cycle
 reg_rdata          out   32     clk_reg    read data, valid with reg_ack
 scan_en            in    1                 scan shift enable
 scan_mode          in    1                 scan test mode
-scan_in            in    12                chain inputs, 11 on clk_reg
-scan_out           out   12                chain outputs
+scan_in            in    17                chain inputs, 16 on clk_reg
+scan_out           out   17                chain outputs
 ================== ===== ====== ========== ==================================
 
 In each branch's 24 bits, I is in the upper 12 and Q in the lower 12, both

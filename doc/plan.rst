@@ -412,9 +412,10 @@ func  0       0         clk_core 7.272 ns, clk_reg 40 ns
 shift 1       1         both 40 ns
 ===== ======= ========= ================================
 
-Every flop is a scan flop (sg13g2_sdfrbpq). There are 12 chains: 0 to 10 on
-clk_core and 11 on clk_reg, each under 800 flops, declared in the RTL as
-``scan_in[11:0]`` and ``scan_out[11:0]``. In ``scan_mode`` the reset
+Every flop is a scan flop (sg13g2_sdfrbpq). There are 17 chains: 0 to 15 on
+clk_core and 16 on clk_reg, each under 800 flops, declared in the RTL as
+``scan_in[16:0]`` and ``scan_out[16:0]``. The first placement held 11,942 scan
+flops, so eleven core chains would have held 1,060 each. In ``scan_mode`` the reset
 synchronizers are bypassed so that resets come straight from the pins, and
 clock gates are opened by ``scan_en``. No chain ends on a synchronizer's first
 stage.

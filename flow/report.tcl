@@ -47,6 +47,10 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 report_checks -path_delay min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Power for the grid at the slow corner, with an activity of 0.2 on every input
+set_power_activity -input -activity 0.2
+report_power -scene slow
+
 # Congestion
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)

@@ -1,4 +1,4 @@
-# Scan chains stitched by location: 0 to 10 on clk_core, 11 on clk_reg
+# Scan chains stitched by location: 0 to 15 on clk_core, 16 on clk_reg
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

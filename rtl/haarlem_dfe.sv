@@ -30,12 +30,12 @@ module haarlem_dfe #(
 
     input  logic        scan_en,
     input  logic        scan_mode,
-    input  logic [11:0] scan_in,
-    output logic [11:0] scan_out
+    input  logic [16:0] scan_in,
+    output logic [16:0] scan_out
 );
 
     // Chains are stitched in the layout, which drives these ports
-    assign scan_out = 12'd0;
+    assign scan_out = 17'd0;
 
     // Resets
     logic core_rst_n;

@@ -1,8 +1,7 @@
-// RLS gain unit: regressors, pi, k and the held flags, and the sequencing of the lanes in a pass.
-// At the start of a pass it takes alpha from the a_sum formed at the end of the previous pass,
-// forms the reciprocal, k and c while the lanes run their v phases, then reduces v over the
-// lanes into pi(n+1) and the next a_sum. u''(n+2) is formed on a small multiplier of its own as
-// soon as u(n+2) is loaded and the lanes no longer read u''(n+1).
+// RLS gain unit: it keeps the regressors, pi, k and the held flags, and runs the lanes through a pass.
+// Alpha comes from the a_sum formed at the end of the previous pass, so the reciprocal, k and c are
+// ready while the lanes are still in their v phases. The v sums are then reduced into pi(n+1) and
+// the next a_sum, and u''(n+2) is formed on its own small multiplier once the lanes are done with u''.
 module rls_gain
     import haarlem_dfe_pkg::*;
 #(
@@ -89,11 +88,9 @@ module rls_gain
     logic [4:0]  count;
     logic        pass_running;
     logic        init_pending;
-    logic        initial_pass;
     logic        reinit_running;
     logic        go_pass;
     logic        reinit_pass;
-    logic        lane_status_valid;
     logic        all_v_done;
     logic        all_pass_done;
     logic        c_done;
@@ -103,9 +100,8 @@ module rls_gain
     logic signed [33:0] a_sum;
     logic signed [33:0] a_sum_next;
 
-    assign lane_status_valid = pass_running;
-    assign all_v_done = lane_status_valid && (&lane_v_done);
-    assign all_pass_done = lane_status_valid && (&lane_pass_done);
+    assign all_v_done = pass_running && (&lane_v_done);
+    assign all_pass_done = pass_running && (&lane_pass_done);
     assign pass_finished = (state == G_FINISH) && all_pass_done;
 
     always_comb begin
@@ -120,7 +116,7 @@ module rls_gain
     assign pass_go = go_pass;
     assign pass_reinit = go_pass ? reinit_pass : reinit_running;
     assign scale_held = held_before;
-    // A lane returns the partial sum of v_index two cycles later
+    // a lane returns the partial sum of v_index two cycles later
     assign v_index = count[3:0] - 4'd1;
 
     // Regressors
@@ -199,7 +195,6 @@ module rls_gain
             pass_running <= 1'b0;
             reinit_running <= 1'b0;
             init_pending <= 1'b1;
-            initial_pass <= 1'b0;
             k_ready <= 1'b0;
             k_valid <= 1'b0;
             guard <= 1'b0;
@@ -219,7 +214,6 @@ module rls_gain
                     if (go_pass) begin
                         pass_running <= 1'b1;
                         reinit_running <= reinit_pass;
-                        initial_pass <= init_pending;
                         k_ready <= 1'b0;
                         c_done <= reinit_pass;
                         count <= 5'd0;

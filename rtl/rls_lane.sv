@@ -1,8 +1,7 @@
 // One RLS lane: its share of the upper triangle of P, one complex multiplier and the write-back.
-// A pass walks the lane's entries twice. The v phase reads each entry and adds P_ij u''_j into
-// partial v_i (and conj(P_ij) u''_i into v_j off the diagonal), the update phase reads it again,
-// subtracts k_i conj(pi_j), rounds to DFX, applies the forgetting scale and writes it through port B.
-// A reinitialising pass skips the v phase and writes the initial matrix.
+// In the v phase each entry is read once and its products are added into the partial v sums.
+// In the update phase it is read again, k_i conj(pi_j) is subtracted, and the result is rounded,
+// scaled and written back through port B. A reinitialising pass only writes the initial matrix.
 module rls_lane
     import haarlem_dfe_pkg::*;
 #(
@@ -489,15 +488,16 @@ module rls_lane
 
     always_ff @(posedge lane_clk) begin
         mat_write_data <= write_word;
-        mat_write_address <= write_count;
     end
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             mat_write_enable <= 1'b0;
+            mat_write_address <= 8'd0;
             write_count <= 8'd0;
         end else begin
             mat_write_enable <= write_slot;
+            mat_write_address <= write_count;
             if (pass_go) begin
                 write_count <= 8'd0;
             end else if (write_slot) begin
@@ -524,7 +524,7 @@ module rls_lane
             if (write_slot && stage[8].last) begin
                 pass_done <= 1'b1;
             end
-            // held: diagonal written as 16.0 or more
+            // diagonal written as 16.0 or more
             if (write_slot && stage[8].diag && !reinit && write_word[31]
                 && !write_word[30] && (write_word[29:28] != 2'b00)) begin
                 held_flags[stage[8].row] <= 1'b1;

@@ -23,7 +23,7 @@ NOTCH_CLEARANCE_UM = 58.0
 BANK_CHANNEL_UM = 60.0
 SITE_UM = 0.48
 ROW_UM = 3.78
-CHAIN_CLOCKS = ["clk_core"] * 11 + ["clk_reg"]
+CHAIN_CLOCKS = ["clk_core"] * 16 + ["clk_reg"]
 CHAIN_LIMIT = 800
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
@@ -447,6 +447,20 @@ def check_scan(report, block):
     report.item("scan_chains", faults, f"{len(flops)} flip-flops in chains of {', '.join(map(str, lengths))}")
 
 
+def wire_layers(wire):
+    """The layers of a routed net's paths, taken from its encoded wire."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.POINT, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
 def check_layers(report, block):
     faults = []
     low, high = block.getMinRoutingLayer(), block.getMaxRoutingLayer()
@@ -465,9 +479,9 @@ def check_layers(report, block):
                         faults.append(f"{net.getName()} has a special wire on {layer.getName()}")
         wire = net.getWire()
         if wire is not None:
-            for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-                if shape.getTechLayer().getName() not in allowed:
-                    faults.append(f"{net.getName()} routed on {shape.getTechLayer().getName()}")
+            for layer in wire_layers(wire):
+                if layer not in allowed:
+                    faults.append(f"{net.getName()} routed on {layer}")
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():

@@ -49,8 +49,8 @@ module haarlem_dfe_tb;
   logic [31:0] reg_rdata;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [11:0] scan_in = '0;
-  logic [11:0] scan_out;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
 
   logic armed = 1'b0;
 

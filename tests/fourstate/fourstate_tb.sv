@@ -43,8 +43,8 @@ module fourstate_tb;
   logic [31:0] reg_rdata;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [11:0] scan_in = 'x;
-  logic [11:0] scan_out;
+  logic [16:0] scan_in = 'x;
+  logic [16:0] scan_out;
 
   haarlem_dfe dut (
     .clk_core   (clk_core),
