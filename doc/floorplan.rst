@@ -88,17 +88,17 @@ free span between the SRAM halos, at 5.04 um or less. Horizontal edges take
 Metal2 pins on the 0.48 um track grid, vertical edges Metal3 pins on the
 0.42 um grid.
 
-======================================== ================ ============================
-ports                                    edge             span
-======================================== ================ ============================
-smp_ready, smp_valid, smp_data[23:0]     notch, west side between the notch corner and u_hist[0]
+======================================== ================= =========================================
+ports                                    edge              span
+======================================== ================= =========================================
+smp_ready, smp_valid, smp_data[23:0]     notch, west side  between the notch corner and u_hist[0]
 smp_data[95:24]                          notch, south side over u_hist[1], left to right
-dec_ready, dec_valid, dec_first,         west             between the matrix RAMs
+dec_ready, dec_valid, dec_first,         west              between the matrix RAMs
 dec_mode, dec_bits, dec_soft
-scan_in, scan_en, scan_mode, rst_core_n, south            between u_mat[1] and u_prof
+scan_in, scan_en, scan_mode, rst_core_n, south             between u_mat[1] and u_prof
 clk_core, clk_reg, rst_reg_n, reg_*,
 scan_out
-======================================== ================ ============================
+======================================== ================= =========================================
 
 Power grid
 ----------

@@ -117,9 +117,9 @@ foreach box [concat [lsort -real -index 0 [srams_in 0 0 $die_width 50]] [list [l
     }
     set west_end [expr {max($west_end, $east)}]
 }
-spread [list {*}[bus scan_in 12] scan_en scan_mode rst_core_n clk_core clk_reg rst_reg_n \
+spread [list {*}[bus scan_in 17] scan_en scan_mode rst_core_n clk_core clk_reg rst_reg_n \
     reg_req reg_we {*}[bus reg_addr 8] {*}[bus reg_wdata 32] reg_ack {*}[bus reg_rdata 32] \
-    {*}[bus scan_out 12]] horizontal 0.5 $left $right
+    {*}[bus scan_out 17]] horizontal 0.5 $left $right
 
 # Every port placed
 foreach bterm [$block getBTerms] {

@@ -2,7 +2,6 @@
 package haarlem_dfe_pkg;
 
     localparam int TAPS = 16;
-    localparam int MATRIX_ENTRIES = 136;
     localparam int PASS_SLOTS = 392;
 
     // Wide working values

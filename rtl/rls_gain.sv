@@ -13,7 +13,6 @@ module rls_gain
 
     // sequencer
     input  logic [15:0]               cfg_lambda,
-    input  logic [16:0]               cfg_lambda_inv,
     input  logic [16:0]               cfg_lambda_isqrt,
     input  logic [14:0]               cfg_init_scale,
     input  logic [15:0]               used,
@@ -117,7 +116,7 @@ module rls_gain
     assign pass_reinit = go_pass ? reinit_pass : reinit_running;
     assign scale_held = held_before;
     // a lane returns the partial sum of v_index two cycles later
-    assign v_index = count[3:0] - 4'd1;
+    assign v_index = count[3:0] - 4'd2;
 
     // Regressors
 
@@ -236,7 +235,7 @@ module rls_gain
                     end
                 end
                 G_CORRELATION: begin
-                    if (count == 5'd19) begin
+                    if (count == 5'd20) begin
                         c_done <= 1'b1;
                         state <= G_WAIT_V;
                     end
@@ -248,13 +247,13 @@ module rls_gain
                     end
                 end
                 G_REDUCE: begin
-                    if (count == 5'd20) begin
+                    if (count == 5'd21) begin
                         count <= 5'd0;
                         state <= G_SCALE;
                     end
                 end
                 G_SCALE: begin
-                    if (count == 5'd23) begin
+                    if (count == 5'd24) begin
                         state <= G_FINISH;
                     end
                 end
@@ -405,7 +404,7 @@ module rls_gain
     logic [31:0] pi_new;
     logic [23:0] sum_u_word;
     logic [3:0]  sum_tap;
-    logic [2:0]  sum_valid;
+    logic [3:0]  sum_valid;
     logic [1:0]  sum_coarse [1:3];
 
     assign sum_tap = tag[4].tap;
@@ -481,13 +480,13 @@ module rls_gain
             for (int s = 1; s <= 4; s++) begin
                 tag[s] <= '0;
             end
-            sum_valid <= 3'd0;
+            sum_valid <= 4'd0;
         end else begin
             tag[1] <= issue_tag;
             for (int s = 2; s <= 4; s++) begin
                 tag[s] <= tag[s-1];
             end
-            sum_valid <= {sum_valid[1:0], sum_issue};
+            sum_valid <= {sum_valid[2:0], sum_issue};
         end
     end
 
@@ -566,6 +565,10 @@ module rls_gain
     logic signed [33:0] v_sum_im;
     logic signed [33:0] v_late_re;
     logic signed [33:0] v_late_im;
+    logic signed [33:0] c_term_re;
+    logic signed [33:0] c_term_im;
+    logic signed [33:0] kc_re;
+    logic signed [33:0] kc_im;
     logic signed [33:0] t_re;
     logic signed [33:0] t_im;
     logic               pi_push;
@@ -597,24 +600,28 @@ module rls_gain
         gain_zero <= reinit_running || !used[tag[3].tap];
 
         // c = pi^H u''
+        c_term_re <= align_vector(product[0], tag[3].coarse_i)
+                     + align_vector(product[1], tag[3].coarse_q);
+        c_term_im <= align_vector(product[2], tag[3].coarse_i)
+                     - align_vector(product[3], tag[3].coarse_q);
         if (state == G_GAIN) begin
             c_sum_re <= 34'd0;
             c_sum_im <= 34'd0;
-        end else if (tag[3].op == OP_CORRELATION) begin
-            c_sum_re <= c_sum_re + align_vector(product[0], tag[3].coarse_i)
-                        + align_vector(product[1], tag[3].coarse_q);
-            c_sum_im <= c_sum_im + align_vector(product[2], tag[3].coarse_i)
-                        - align_vector(product[3], tag[3].coarse_q);
+        end else if (tag[4].op == OP_CORRELATION) begin
+            c_sum_re <= c_sum_re + c_term_re;
+            c_sum_im <= c_sum_im + c_term_im;
         end
-        if ((state == G_CORRELATION) && (count == 5'd19)) begin
+        if ((state == G_CORRELATION) && (count == 5'd20)) begin
             c_word <= {to_dfx(WIDE'(c_sum_re), 20), to_dfx(WIDE'(c_sum_im), 20)};
         end
 
         // t = v - k c
-        t_re <= v_late_re - align_reduce(product[0], tag[3].coarse_i, c_word[31])
-                + align_reduce(product[1], tag[3].coarse_q, c_word[15]);
-        t_im <= v_late_im - align_reduce(product[2], tag[3].coarse_i, c_word[15])
-                - align_reduce(product[3], tag[3].coarse_q, c_word[31]);
+        kc_re <= align_reduce(product[1], tag[3].coarse_q, c_word[15])
+                 - align_reduce(product[0], tag[3].coarse_i, c_word[31]);
+        kc_im <= -align_reduce(product[2], tag[3].coarse_i, c_word[15])
+                 - align_reduce(product[3], tag[3].coarse_q, c_word[31]);
+        t_re <= v_late_re + kc_re;
+        t_im <= v_late_im + kc_im;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -623,7 +630,7 @@ module rls_gain
             pi_push <= 1'b0;
         end else begin
             gain_push <= (tag[3].op == OP_GAIN);
-            pi_push <= (tag[3].op == OP_REDUCE);
+            pi_push <= (tag[4].op == OP_REDUCE);
         end
     end
 
@@ -647,12 +654,15 @@ module rls_gain
     end
 
     // next a_sum
+    logic signed [33:0] sum_term;
+
     always_ff @(posedge clk) begin
+        sum_term <= align_vector(product[2], sum_coarse[3][1])
+                    + align_vector(product[3], sum_coarse[3][0]);
         if ((state == G_SCALE) && (count == 5'd0)) begin
             a_sum_next <= 34'd0;
-        end else if (sum_valid[2]) begin
-            a_sum_next <= a_sum_next + align_vector(product[2], sum_coarse[3][1])
-                          + align_vector(product[3], sum_coarse[3][0]);
+        end else if (sum_valid[3]) begin
+            a_sum_next <= a_sum_next + sum_term;
         end
     end
 

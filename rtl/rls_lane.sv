@@ -297,8 +297,7 @@ module rls_lane
     logic               read_slot;
     logic [3:0]         read_target;
     logic [3:0]         v_select;
-    logic signed [33:0] v_re [16];
-    logic signed [33:0] v_im [16];
+    logic [67:0]        v_word [16];
     logic signed [33:0] read_re;
     logic signed [33:0] read_im;
     logic               accumulate;
@@ -318,8 +317,7 @@ module rls_lane
     assign v_select = read_slot ? read_target : v_index;
 
     always_ff @(posedge lane_clk) begin
-        read_re <= v_re[v_select];
-        read_im <= v_im[v_select];
+        {read_re, read_im} <= v_word[v_select];
         repeat_target <= read_slot && accumulate && (read_target == target);
     end
 
@@ -356,12 +354,15 @@ module rls_lane
                 .gated_clk   (bank_clk)
             );
 
+            logic [67:0] value;
+
             always_ff @(posedge bank_clk) begin
-                {v_re[i], v_im[i]} <= v_bus;
+                value <= v_bus;
             end
+
+            assign v_word[i] = value;
         end else begin : g_unused
-            assign v_re[i] = 34'd0;
-            assign v_im[i] = 34'd0;
+            assign v_word[i] = 68'd0;
         end
     end
 

@@ -1,0 +1,48 @@
+Haarlem-DFE integration notes
+=============================
+
+Haarlem-DFE is one flat hard block with its own power grid on TopMetal1 and
+signals on Metal1 to Metal5. TopMetal2 stays free for the chip. The outline is
+an L whose notch at the northeast corner is left for the receive front end,
+and the sample pins sit on the notch's two inner edges so that the front end
+can drive them over a short distance.
+
+Connections
+-----------
+
+=============== ==============================================================
+group           what the chip provides
+=============== ==============================================================
+clk_core        137.5 MHz from the modem's clock tree, 25 MHz in scan shift
+clk_reg         25 MHz register clock, asynchronous to clk_core
+rst_core_n      asynchronous, at least 160 ns low
+rst_reg_n       asynchronous, at least 160 ns low
+smp_*           from the receive front end, registered there, 2.6 ns budget
+dec_*           to the decoder, 3.3 ns budget on each side
+reg_*           from the control processor's bus bridge, 20 ns budget
+scan_*          from the chip's test controller; 17 chains, 16 on clk_core
+=============== ==============================================================
+
+The block keeps every port behind a register, so no path crosses the block
+boundary combinationally. The resets may be asserted in any order and at any
+time; the interface document says what each does alone.
+
+Views
+-----
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by the
+flow once the block is routed. At this point only the synthesized netlist and
+the placed database exist (``make place``), and the block is not signed off.
+The SDC for both modes is ``constraints/haarlem_dfe.sdc``; the mode is chosen
+by the Tcl or environment variable ``MODE`` (``func`` or ``shift``).
+
+Software
+--------
+
+After reset, software writes the configuration registers and then CTRL with
+START (0x100 for QPSK, 0x101 for 16-QAM). STATUS reads 1 during training and 2
+once decisions flow. LAMBDA, LAMBDA_INV and LAMBDA_ISQRT must be written as a
+consistent set, because the block uses each as given. With the default
+forgetting factor of 0.99 the matrix guard reinitialises P about once every
+100 symbols on a 30 dB channel; REINITS counts these events, and the decisions
+are not disturbed by them.
