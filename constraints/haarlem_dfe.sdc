@@ -45,16 +45,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port environment
-# In func only the stream and register ports have a stated driver and load; clocks,
-# resets and scan ports keep the ideal defaults there, and in shift every port sees
-# the tester.
-if {$mode eq "shift"} {
-    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-    set_load 0.030 [all_outputs]
-} else {
-    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {smp_valid smp_data[*] dec_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
-    set_load 0.030 [get_ports {smp_ready dec_valid dec_bits[*] dec_soft[*] dec_mode dec_first reg_ack reg_rdata[*]}]
-}
+# Every input has the driver and every output the load of the limits, in both
+# modes: sign-off asks for a driver on each input, clocks and resets included.
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
 set_max_transition 1.2 [current_design]
 
 source /opt/signoff/sdc.tcl

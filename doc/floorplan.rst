@@ -169,8 +169,8 @@ flip-flop's own output, so that no pin floats. After global placement
 ``flow/scan_stitch.tcl`` orders the flip-flops of each clock along 60 um bands,
 west to east and back, and cuts the order into equal chains: chains 0 to 15 on
 clk_core and chain 16 on clk_reg. A chain never ends on the first stage of a
-synchronizer, and its last flip-flop drives scan_out through a buffer placed
-beside it.
+synchronizer, and its last flip-flop drives scan_out through a buffer at the
+pin.
 
 The first placements held about 11,900 scan flip-flops, so eleven core chains
 would have held over 1,000 each. With sixteen core chains each holds about

@@ -426,7 +426,6 @@ module haarlem_dfe #(
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .cfg_lambda       (lambda),
-        .cfg_lambda_inv   (lambda_inv),
         .cfg_lambda_isqrt (lambda_isqrt),
         .cfg_init_scale   (init_scale),
         .used             (used),

@@ -49,11 +49,6 @@ package haarlem_dfe_pkg;
         return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 8));
     endfunction
 
-    // Fractional bits of a DFX part
-    function automatic int dfx_frac(input logic exponent);
-        return exponent ? 8 : 16;
-    endfunction
-
     // Matrix partition over the lanes, entries in row-major order of the upper triangle
     function automatic int entry_slots(input int row, input int col);
         return (row == col) ? 2 : 3;

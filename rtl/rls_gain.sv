@@ -216,7 +216,11 @@ module rls_gain
                         k_ready <= 1'b0;
                         c_done <= reinit_pass;
                         count <= 5'd0;
-                        state <= init_pending ? G_SCALE : G_RECIPROCAL;
+                        if (init_pending) begin
+                            state <= G_SCALE;
+                        end else begin
+                            state <= G_RECIPROCAL;
+                        end
                     end
                 end
                 G_RECIPROCAL: begin
@@ -231,7 +235,11 @@ module rls_gain
                         k_valid <= 1'b1;
                         guard <= reinit_running;
                         count <= 5'd0;
-                        state <= reinit_running ? G_SCALE : G_CORRELATION;
+                        if (reinit_running) begin
+                            state <= G_SCALE;
+                        end else begin
+                            state <= G_CORRELATION;
+                        end
                     end
                 end
                 G_CORRELATION: begin
@@ -338,7 +346,7 @@ module rls_gain
     logic [31:0]  c_word;
     logic         issue_valid;
     tag_t         issue_tag;
-    tag_t         tag [1:4];
+    tag_t [4:1]   tag;
 
     assign tap = count[3:0];
     assign pi_word = pi_data[32*tap +: 32];
@@ -404,10 +412,12 @@ module rls_gain
     logic [31:0] pi_new;
     logic [23:0] sum_u_word;
     logic [3:0]  sum_tap;
+    logic [3:0]  product_tap;
     logic [3:0]  sum_valid;
     logic [1:0]  sum_coarse [1:3];
 
     assign sum_tap = tag[4].tap;
+    assign product_tap = tag[3].tap;
     assign sum_issue = (tag[4].op == OP_SCALE);
     assign sum_u_word = used[sum_tap] ? u_next[24*sum_tap +: 24] : 24'd0;
 
@@ -597,7 +607,7 @@ module rls_gain
         // k parts before rounding
         gain_shifted_i <= 34'(product[0] >>> shift_i);
         gain_shifted_q <= 34'(product[1] >>> shift_q);
-        gain_zero <= reinit_running || !used[tag[3].tap];
+        gain_zero <= reinit_running || !used[product_tap];
 
         // c = pi^H u''
         c_term_re <= align_vector(product[0], tag[3].coarse_i)

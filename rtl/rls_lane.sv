@@ -104,7 +104,11 @@ module rls_lane
             second <= 1'b0;
             reinit <= 1'b0;
         end else if (pass_go) begin
-            phase <= pass_reinit ? UPDATE : VECTOR;
+            if (pass_reinit) begin
+                phase <= UPDATE;
+            end else begin
+                phase <= VECTOR;
+            end
             address <= 8'd0;
             row <= FIRST_ROW;
             col <= FIRST_COL;
@@ -122,8 +126,10 @@ module rls_lane
                         col <= FIRST_COL;
                         if (phase == UPDATE) begin
                             phase <= IDLE;
+                        end else if (k_ready) begin
+                            phase <= UPDATE;
                         end else begin
-                            phase <= k_ready ? UPDATE : WAIT_GAIN;
+                            phase <= WAIT_GAIN;
                         end
                     end else begin
                         second <= 1'b0;
@@ -165,7 +171,7 @@ module rls_lane
 
     // Control pipeline
 
-    slot_t stage [1:STAGES];
+    slot_t [STAGES:1] stage;
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -182,14 +188,16 @@ module rls_lane
 
     // Operand selection, registered at the multiplier inputs
 
+    logic [3:0]  a_index;
     logic [3:0]  b_index;
     logic [27:0] u_word;
     logic [31:0] a_operand;
     logic [31:0] b_operand;
 
+    assign a_index = stage[2].row;
     assign b_index = (stage[2].update || !stage[2].second) ? stage[2].col : stage[2].row;
     assign u_word = u_scaled[28*b_index +: 28];
-    assign a_operand = stage[2].update ? k_data[32*stage[2].row +: 32] : mat_read_data;
+    assign a_operand = stage[2].update ? k_data[32*a_index +: 32] : mat_read_data;
 
     always_comb begin
         if (stage[2].update) begin
@@ -237,26 +245,22 @@ module rls_lane
     // exponents and the entry as read, in step with the products
     logic [3:0]  exponents3;
     logic [3:0]  exponents4;
-    logic [3:0]  exponents5;
+    logic [1:0]  a_coarse5;
     logic [31:0] entry3;
     logic [31:0] entry4;
-    logic [31:0] entry5;
 
     always_ff @(posedge lane_clk) begin
         exponents3 <= {a_operand[31], a_operand[15], b_operand[31], b_operand[15]};
         exponents4 <= exponents3;
-        exponents5 <= exponents4;
+        a_coarse5 <= exponents4[3:2];
         entry3 <= mat_read_data;
         entry4 <= entry3;
-        entry5 <= entry4;
     end
 
     // V contributions
 
     logic               a_coarse_i;
     logic               a_coarse_q;
-    logic               b_coarse_i;
-    logic               b_coarse_q;
     logic signed [33:0] term_ii;
     logic signed [33:0] term_qq;
     logic signed [33:0] term_iq;
@@ -264,7 +268,8 @@ module rls_lane
     logic signed [33:0] contribution_re;
     logic signed [33:0] contribution_im;
 
-    assign {a_coarse_i, a_coarse_q, b_coarse_i, b_coarse_q} = exponents5;
+    assign a_coarse_i = a_coarse5[1];
+    assign a_coarse_q = a_coarse5[0];
 
     function automatic logic signed [33:0] vector_align(input logic signed [29:0] product,
                                                         input logic coarse);
@@ -368,16 +373,31 @@ module rls_lane
 
     // Update, rounded to DFX in the same cycle
 
+    // The alignment of each product and of the entry is decoded a stage early,
+    // so that only the sum and the rounding sit in the update cycle.
+    typedef struct packed {
+        logic right;
+        logic left;
+    } shift_t;
+
+    function automatic shift_t update_shift(input logic coarse_a, input logic coarse_b);
+        shift_t shift;
+        shift.right = !coarse_a && !coarse_b;
+        shift.left = coarse_a && coarse_b;
+        return shift;
+    endfunction
+
     function automatic logic signed [39:0] update_align(input logic signed [29:0] product,
-                                                        input logic coarse_a,
-                                                        input logic coarse_b);
+                                                        input shift_t shift);
         logic signed [39:0] wide;
         wide = 40'(product);
-        case ({coarse_a, coarse_b})
-            2'b00: return wide >>> 8;
-            2'b11: return wide <<< 8;
-            default: return wide;
-        endcase
+        if (shift.right) begin
+            return wide >>> 8;
+        end
+        if (shift.left) begin
+            return wide <<< 8;
+        end
+        return wide;
     endfunction
 
     function automatic logic signed [39:0] entry_align(input logic [15:0] part);
@@ -386,8 +406,22 @@ module rls_lane
         return part[15] ? (wide <<< 16) : (wide <<< 8);
     endfunction
 
+    shift_t             shift_ii;
+    shift_t             shift_qq;
+    shift_t             shift_iq;
+    shift_t             shift_qi;
     logic signed [39:0] entry_re;
     logic signed [39:0] entry_im;
+
+    always_ff @(posedge lane_clk) begin
+        shift_ii <= update_shift(exponents4[3], exponents4[1]);
+        shift_qq <= update_shift(exponents4[2], exponents4[0]);
+        shift_iq <= update_shift(exponents4[3], exponents4[0]);
+        shift_qi <= update_shift(exponents4[2], exponents4[1]);
+        entry_re <= entry_align(entry4[31:16]);
+        entry_im <= entry_align(entry4[15:0]);
+    end
+
     logic signed [39:0] update_ii;
     logic signed [39:0] update_qq;
     logic signed [39:0] update_iq;
@@ -399,12 +433,10 @@ module rls_lane
     logic [15:0]        rounded_re;
     logic [15:0]        rounded_im;
 
-    assign entry_re = entry_align(entry5[31:16]);
-    assign entry_im = entry_align(entry5[15:0]);
-    assign update_ii = update_align(product_ii, a_coarse_i, b_coarse_i);
-    assign update_qq = update_align(product_qq, a_coarse_q, b_coarse_q);
-    assign update_iq = update_align(product_iq, a_coarse_i, b_coarse_q);
-    assign update_qi = update_align(product_qi, a_coarse_q, b_coarse_i);
+    assign update_ii = update_align(product_ii, shift_ii);
+    assign update_qq = update_align(product_qq, shift_qq);
+    assign update_iq = update_align(product_iq, shift_iq);
+    assign update_qi = update_align(product_qi, shift_qi);
 
     // P - k_i conj(pi_j), with the rounding constants of both DFX ranges folded in
     assign fine_re = entry_re - update_ii - update_qq + 40'sd128;
@@ -470,10 +502,12 @@ module rls_lane
     logic [31:0] write_word;
     logic [7:0]  write_count;
     logic        write_slot;
+    logic [3:0]  write_row;
 
     assign final_re = scale_round(scaled_re, rounded_coarse8[1]);
     assign final_im = scale_round(scaled_im, rounded_coarse8[0]);
     assign write_slot = stage[8].valid && stage[8].update;
+    assign write_row = stage[8].row;
 
     always_comb begin
         if (stage[8].zero) begin
@@ -528,7 +562,7 @@ module rls_lane
             // diagonal written as 16.0 or more
             if (write_slot && stage[8].diag && !reinit && write_word[31]
                 && !write_word[30] && (write_word[29:28] != 2'b00)) begin
-                held_flags[stage[8].row] <= 1'b1;
+                held_flags[write_row] <= 1'b1;
             end
         end
     end

@@ -35,3 +35,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Ports that the functional limits leave out: clocks, resets and scan take the
+# same driver and load as the streams
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 30
