@@ -281,9 +281,14 @@ that order.
 RLS_LANES   slots in the fullest lane     entries     cycle budget
 =========== ============================= =========== ==============
 2           196                           at most 69  212
-3           131                           at most 46  144
-4           98                            at most 35  112
+3           132                           at most 46  144
+4           99                            at most 35  112
 =========== ============================= =========== ==============
+
+The split by starting slot leaves the fullest lane one slot over an even
+share at three and four lanes. Four lanes miss their budget in the RTL (121
+cycles a pass in a unit run of the engine), because the gain's work after the
+v phase takes about 45 cycles.
 
 ``RLS_LANES`` is 2. The first synthesis gave 72,136 cells at two lanes and
 86,139 at three, so two lanes come nearest the plan's 31,000 (run record r01).

@@ -11,4 +11,5 @@ run   stage reached         WNS       TNS        hold     overflow   DRC    area
 r01   synthesis             n/a       n/a        n/a      n/a        n/a    1.23    r01_first_synthesis.rst (lane count)
 r02   detailed placement    -5.305    -3275.4    -0.725   not run    n/a    1.53    r02_first_placement.rst
 r03   detailed placement    -2.529    -910.3     -0.730   not run    n/a    1.55    r03_pipelined_placement.rst
+r04   function checks       n/a       n/a        n/a      n/a        n/a    n/a     r04_function_checks.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
