@@ -22,17 +22,37 @@ foreach inst [$block getInsts] {
 }
 
 # A chain must not end on the first stage of a synchronizer, where a shift edge
-# could meet a metastable capture of the foreign signal.
-proc synchronizer_input {inst} {
-    return [regexp {(^|\.)stage1(\\?\[|\$|$)} [$inst getName]]
+# could meet a metastable capture of the foreign signal. Any flip-flop that takes
+# its data straight from the other clock or from a reset pin counts as one.
+proc synchronizer_input {inst clock} {
+    if {[regexp {(^|\.)stage1(\\?\[|\$|$)} [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set source [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_sdfrbpq_* [[$source getMaster] getName]]} {
+            set clocks [get_property [get_pins [$source getName]/CLK] clocks]
+            return [expr {[lsearch -exact [lmap other $clocks {get_name $other}] $clock] < 0}]
+        }
+    }
+    return 0
 }
 
-proc stitch {chain insts} {
+proc stitch {chain clock insts} {
     set block [ord::get_db_block]
     set last [lindex $insts end]
-    if {[synchronizer_input $last]} {
+    if {[synchronizer_input $last $clock]} {
         set position [expr {[llength $insts] - 2}]
-        while {$position >= 0 && [synchronizer_input [lindex $insts $position]]} {
+        while {$position >= 0 && [synchronizer_input [lindex $insts $position] $clock]} {
             incr position -1
         }
         if {$position < 0} {
@@ -81,7 +101,7 @@ set chain 0
 set lengths {}
 foreach {clock count} [list clk_core $::env(SCAN_CHAINS_CORE) clk_reg $::env(SCAN_CHAINS_REG)] {
     foreach insts [chain_split [dict get $flops $clock] $count] {
-        set length [stitch $chain $insts]
+        set length [stitch $chain $clock $insts]
         if {$length >= 800} {
             puts "WARNING scan: chain $chain has $length flip-flops, over the limit of 799"
         }

@@ -12,4 +12,5 @@ r01   synthesis             n/a       n/a        n/a      n/a        n/a    1.23
 r02   detailed placement    -5.305    -3275.4    -0.725   not run    n/a    1.53    r02_first_placement.rst
 r03   detailed placement    -2.529    -910.3     -0.730   not run    n/a    1.55    r03_pipelined_placement.rst
 r04   function checks       n/a       n/a        n/a      n/a        n/a    n/a     r04_function_checks.rst
+r05   detailed placement    -3.334    -559.0     -0.724   not run    n/a    1.66    r05_placement_latest_rtl.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
