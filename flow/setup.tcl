@@ -1,4 +1,4 @@
-# Kit views, corners and helpers shared by every stage
+# Kit views, corners and procs used by every stage
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 
