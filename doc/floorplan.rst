@@ -78,7 +78,7 @@ so that the hold buffers on the SRAM inputs fit there now and in the ECO. The
 detailed placer reads a partial blockage as a hard one and cannot legalize the
 read-data registers beside the pins, so the channel blockages are removed
 after global placement. ``scripts/check_floorplan.py`` measures the density
-that is left (31% at most in the first run).
+that is left (28% at most in the latest run).
 
 Pins
 ----
@@ -115,21 +115,21 @@ The strap width and pitch come from the static drop limit of 3% (36 mV at
 so we take the worst case that it feeds them only at their two ends, and give
 the block half of the limit, 18 mV, leaving the rest for the chip grid.
 
-- Power. ``make report-place`` gives 445 mW at the slow corner with an
+- Power. ``make report-place`` gives 411 mW at the slow corner with an
   activity of 0.2 on every input, with placement wires and no clock tree. We
   design for 0.45 A.
 - Current density. Spread over the logic area (the L core less the SRAMs,
-  3.19 mm2) this is J = 1.41e-7 A/um2.
+  3.38 mm2) this is J = 1.33e-7 A/um2.
 - Strap. A TopMetal1 strap of width w has r = 0.021 / w ohm/um and carries the
   current of a band as wide as the pitch p. Fed at both ends of a length L, it
   drops J p r L^2 / 8 at its middle, so the drop follows p / w.
-- With L = 1,659 um (the west arm) and 18 mV this needs p / w <= 17.7. The
+- With L = 1,701 um (the west arm) and 18 mV this needs p / w <= 17.8. The
   kit's stock straps (2.2 um every 75.6 um, 34.4) would drop 35 mV, so the
   straps are 4.4 um wide at the same pitch of 20 rows (17.2), which drops
-  17.5 mV (1.5%) in that worst case.
-- Rails. A Metal1 rail (r = 0.307 ohm/um) serves one row height, 5.3e-7 A/um.
-  Between straps 75.6 um apart it drops 0.12 mV, and each via stack down to
-  it carries 40 uA. Both are negligible.
+  17.4 mV (1.5%) in that worst case.
+- Rails. A Metal1 rail (r = 0.307 ohm/um) serves one row height, 5.0e-7 A/um.
+  Between straps 75.6 um apart it drops 0.11 mV, and each via stack down to
+  it carries 38 uA. Both are negligible.
 
 Fed along the whole strap, as the pins allow, the drop is well under 1 mV. The
 SRAMs draw about 1 mW each, so their Metal5 straps add nothing measurable.
@@ -140,7 +140,7 @@ Clock tree
 Both clocks enter on the south edge, between u_mat[1] and u_prof, next to
 the register file. The tree itself is built after placement (``make cts``).
 
-clk_core reaches 10,646 flip-flops, the clock pins of the seven SRAMs and 58
+clk_core reaches 12,138 flip-flops, the clock pins of the seven SRAMs and 58
 clock gates: 30 in the two lanes (their pipelines and the partial v sums), 16
 on the filter taps, 6 in the gain unit, 2 in the ingress, 1 on the correlator
 and 3 in the crossing. The plan for the tree is:
@@ -172,6 +172,6 @@ clk_core and chain 16 on clk_reg. A chain never ends on the first stage of a
 synchronizer, and its last flip-flop drives scan_out through a buffer at the
 pin.
 
-The first placements held about 11,900 scan flip-flops, so eleven core chains
-would have held over 1,000 each. With sixteen core chains each holds about
-730, under the limit of 800.
+The latest placement holds 12,410 scan flip-flops. The sixteen clk_core chains
+hold 758 or 759 each and chain 16 holds 272, all under the limit of 800.
+Eleven core chains would have held over 1,000 each.
