@@ -438,14 +438,60 @@ module rls_lane
     assign update_iq = update_align(product_iq, shift_iq);
     assign update_qi = update_align(product_qi, shift_qi);
 
-    // P - k_i conj(pi_j), with the rounding constants of both DFX ranges folded in
-    assign fine_re = entry_re - update_ii - update_qq + 40'sd128;
-    assign fine_im = entry_im - update_qi + update_iq + 40'sd128;
-    assign coarse_re = entry_re - update_ii - update_qq + 40'sd32768;
-    assign coarse_im = entry_im - update_qi + update_iq + 40'sd32768;
+    // P - k_i conj(pi_j) in carry-save form, so that each DFX range needs one carry
+    // propagate adder. The subtrahends enter inverted and their +1 corrections join
+    // the rounding constants (128 fine, 32768 coarse).
+    typedef struct packed {
+        logic [39:0] sum;
+        logic [39:0] carry;
+    } carry_save_t;
 
-    assign rounded_re = dfx_pick(WIDE'(fine_re >>> 8), WIDE'(coarse_re >>> 16));
-    assign rounded_im = dfx_pick(WIDE'(fine_im >>> 8), WIDE'(coarse_im >>> 16));
+    function automatic carry_save_t carry_save(input logic [39:0] a, input logic [39:0] b,
+                                               input logic [39:0] c);
+        carry_save_t result;
+        logic [39:0] majority;
+        majority = (a & b) | (a & c) | (b & c);
+        result.sum = a ^ b ^ c;
+        result.carry = {majority[38:0], 1'b0};
+        return result;
+    endfunction
+
+    // DFX word from the fine and coarse sums, each already holding its rounding constant
+    function automatic logic [15:0] range_pick(input logic [39:0] fine, input logic [39:0] coarse);
+        logic fine_fits;
+        logic coarse_fits;
+        fine_fits = (fine[39:22] == '0) || (fine[39:22] == '1);
+        coarse_fits = (coarse[39:30] == '0) || (coarse[39:30] == '1);
+        if (fine_fits) begin
+            return {1'b0, fine[22:8]};
+        end
+        if (coarse_fits) begin
+            return {1'b1, coarse[30:16]};
+        end
+        return coarse[39] ? 16'hC000 : 16'hBFFF;
+    endfunction
+
+    carry_save_t update_re;
+    carry_save_t update_im;
+    carry_save_t fine_re_cs;
+    carry_save_t fine_im_cs;
+    carry_save_t coarse_re_cs;
+    carry_save_t coarse_im_cs;
+
+    assign update_re = carry_save(entry_re, ~update_ii, ~update_qq);
+    assign update_im = carry_save(entry_im, ~update_qi, update_iq);
+    assign fine_re_cs = carry_save(update_re.sum, update_re.carry, 40'd130);
+    assign fine_im_cs = carry_save(update_im.sum, update_im.carry, 40'd129);
+    assign coarse_re_cs = carry_save(update_re.sum, update_re.carry, 40'd32770);
+    assign coarse_im_cs = carry_save(update_im.sum, update_im.carry, 40'd32769);
+
+    assign fine_re = fine_re_cs.sum + fine_re_cs.carry;
+    assign fine_im = fine_im_cs.sum + fine_im_cs.carry;
+    assign coarse_re = coarse_re_cs.sum + coarse_re_cs.carry;
+    assign coarse_im = coarse_im_cs.sum + coarse_im_cs.carry;
+
+    assign rounded_re = range_pick(fine_re, coarse_re);
+    assign rounded_im = range_pick(fine_im, coarse_im);
 
     // Forgetting scale
 
