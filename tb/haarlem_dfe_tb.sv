@@ -995,6 +995,22 @@ module haarlem_dfe_tb;
       fail($sformatf("%s: completed after the reset with 0x%08h, expected 0x%08h", what, seen, state_after));
   endtask
 
+  // A START that meets a core reset was either taken before the reset reached the register
+  // domain, so the reset leaves the core idle, or stays pending and starts a training after it.
+  task automatic judge_core_start(input bit done, input string what, inout int taken_before, inout int taken_after);
+    if (!done) begin
+      fail($sformatf("%s: the START was lost", what));
+    end else if (ack_edge <= core_fall_edge + 3) begin
+      taken_before++;
+      expect_status(STATE_IDLE, $sformatf("%s, acknowledged before the reset", what));
+    end else if (ack_time < core_rise_time) begin
+      fail($sformatf("%s: acknowledged at %0.3f ns while rst_core_n was low", what, ack_time));
+    end else begin
+      taken_after++;
+      expect_status(STATE_TRAINING, $sformatf("%s, completed after the reset", what));
+    end
+  endtask
+
   task automatic restart_case();
     write_config();
     send_start();
@@ -1048,6 +1064,8 @@ module haarlem_dfe_tb;
     int          failed_before;
     int          span;
     int          k;
+    int          taken_before;
+    int          taken_after;
     longint      start;
 
     name = case_name_or("sparse");
@@ -1182,6 +1200,37 @@ module haarlem_dfe_tb;
     end
     if (total_failures() == failed_before)
       pass($sformatf("core reset in each of %0d clk_core cycles of a core read", span + 1));
+
+    // Core reset in each cycle of a START command
+    failed_before = total_failures();
+    sample_enable = 1'b0;
+    fork
+      write_register(ADDR_CTRL, ctrl_value | START_BIT);
+      begin
+        @(posedge reg_req);
+        start = core_cycle;
+      end
+    join
+    span = int'(core_cycle - start) + 4;
+    taken_before = 0;
+    taken_after = 0;
+    for (int j = 0; j <= span; j++) begin
+      waiting_for = $sformatf("START %0d of the core reset sweep", j);
+      fork
+        master.access(1'b1, ADDR_CTRL, ctrl_value | START_BIT, seen, done);
+        begin
+          @(posedge reg_req);
+          core_reset_after(j);
+        end
+      join
+      judge_core_start(done, $sformatf("core reset %0d cycles into a START", j), taken_before, taken_after);
+    end
+    if (taken_before == 0 || taken_after == 0)
+      fail($sformatf("core resets did not span the START: %0d taken before the reset and %0d after", taken_before,
+                     taken_after));
+    if (total_failures() == failed_before)
+      pass($sformatf("core reset in each of %0d clk_core cycles of a START (%0d taken before the reset, %0d after)",
+                     span + 1, taken_before, taken_after));
 
     // Core reset in each cycle of a configuration transfer
     failed_before = total_failures();
