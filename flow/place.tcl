@@ -14,9 +14,15 @@ global_placement -density $::env(PLACE_DENSITY) {*}$::env(GPL_OPTIONS)
 
 source flow/scan_stitch.tcl
 
-# Electrical repair
+# Electrical and setup repair
 estimate_parasitics -placement
 repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
+    remove_buffer_chains
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
+    remove_buffer_chains
+}
 global_connect
 
 # Legalization

@@ -141,3 +141,23 @@ proc check_macros {} {
     }
     puts "macros: [llength $macros] SRAMs legal"
 }
+
+# Chained repair buffers
+# repair_timing can string dozens of rebuffer cells in a row on a side path and
+# then give up on it. Every chained one is removed; the head of each chain stays.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "repair: [llength $chained] chained rebuffer cells removed"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}

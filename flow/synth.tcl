@@ -48,8 +48,20 @@ set out [open $constraints w]
 puts $out "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $out "set_load $::env(ABC_LOAD_FF)"
 close $out
-abc -liberty $slow_lib {*}$dont_use \
-    -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+# The script is passed inline, because Yosys puts the delay target in place of {D}
+# only there, not in a script file.
+set abc_script {}
+if {$::env(ABC_SCRIPT) ne ""} {
+    set commands {}
+    foreach line [split [read [open $::env(ABC_SCRIPT)]] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend commands [string map {" " ,} [string trim $line]]
+        }
+    }
+    set abc_script [list -script +[join $commands {;}]]
+}
+abc -liberty $slow_lib {*}$dont_use {*}$abc_script \
+    -constr $constraints -D $::env(ABC_DELAY_PS)
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

@@ -13,4 +13,6 @@ r02   detailed placement    -5.305    -3275.4    -0.725   not run    n/a    1.53
 r03   detailed placement    -2.529    -910.3     -0.730   not run    n/a    1.55    r03_pipelined_placement.rst
 r04   function checks       n/a       n/a        n/a      n/a        n/a    n/a     r04_function_checks.rst
 r05   detailed placement    -3.334    -559.0     -0.724   not run    n/a    1.66    r05_placement_latest_rtl.rst
+r06   function checks       n/a       n/a        n/a      n/a        n/a    n/a     r06_mutant_survivors.rst
+r07   detailed placement    -0.240    -0.353     -0.723   0          n/a    1.81    r07_placement_timing.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
