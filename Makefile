@@ -5,25 +5,28 @@ export DESIGN_NAME DESIGN_JSON BUILD_DIR RLS_LANES THREADS
 export PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
 export SRAM_MACROS SRAM_LEFS SRAM_SLOW_LIBS SRAM_FAST_LIBS
 export SDC_FILE FLOW_MODE
-export ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS KEEP_MODULES DONT_USE_CELLS
+export ABC_SCRIPT ABC_DELAY_PS ABC_DRIVER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS KEEP_MODULES DONT_USE_CELLS
 export CORE_UTILIZATION ASPECT_RATIO NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y
 export MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY MACRO_GAP BANK_CHANNEL NOTCH_CLEARANCE
 export STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
 export SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_CELL
-export PLACE_DENSITY GPL_OPTIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
-export CTS_CLUSTER_SIZE CTS_BUF_DISTANCE
+export PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
+export CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
+export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route final signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(BUILD_DIR)
@@ -37,10 +40,34 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl f
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SETUP) flow/cts.tcl
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
+	$(RUN_BACKEND) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/5_route.log flow/route.tcl
+	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
+
+# final.tcl writes the .v, .def and .spef beside the database
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(SETUP) flow/final.tcl
+	$(RUN_BACKEND) -log $(BUILD_DIR)/6_final.log flow/final.tcl
+
+# GDS: the kit's cell and SRAM layouts merged into the routed DEF. KLayout finds
+# the LEFs relative to the DEF, so the technology file is generated beside it. A
+# cell or via missing from the LEFs only warns, so any warning but the ignored
+# layer blockages stops the target. The SRAM layouts hold empty BITKIT cells.
+SC_GDS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
+		--lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/6_final_gds.log 2>&1 \
+		|| { grep ERROR $(BUILD_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	! { grep -E "ERROR|Warning" $(BUILD_DIR)/6_final_gds.log | grep -v "purpose 'BLOCKAGE'"; } \
+		|| { rm -f $@; exit 1; }
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -83,8 +110,23 @@ ci-fourstate:
 # Placement in CI is neither timing- nor routability-driven, to keep inside the
 # time that CI allows
 ci-layout:
-	$(MAKE) place GPL_OPTIONS=
+	$(MAKE) place GPL_OPTIONS= PLACE_REPAIR_TIMING=0
 	$(MAKE) early check-floorplan check-floorplan-negative
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
+
+# Sign-off: every stage from a clean build folder to GDS, then every check in
+# both modes at both corners and the project's own checks. With -k the scripts
+# still run after a failed sign-off, and the target fails if either does.
+.PHONY: signoff-run
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	$(MAKE) -k signoff-run signoff-scripts
+
+signoff-run: $(BUILD_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/$(DESIGN_NAME)
+
+# The project's own checks that the sign-off command does not make
+signoff-scripts: $(BUILD_DIR)/6_final.odb

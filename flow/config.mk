@@ -5,7 +5,9 @@ DESIGN_JSON    ?= design.json
 VARIANT        ?= base
 BUILD_DIR      ?= build/$(DESIGN_NAME)/$(VARIANT)
 RLS_LANES      ?= 2
-THREADS        ?= 4
+# Thread counts are pinned, because placement and routing results depend on them
+THREADS        ?= 8
+BACKEND_THREADS ?= 6
 OPENROAD       ?= openroad
 YOSYS          ?= yosys
 
@@ -14,8 +16,9 @@ PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-SLOW_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FAST_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SLOW_LIB        = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB        = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_MACROS     = RM_IHPSG13_1P_256x48_c2_bm_bist \
                   RM_IHPSG13_1P_256x32_c2_bm_bist \
                   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -28,10 +31,11 @@ SDC_FILE        = constraints/haarlem_dfe.sdc
 FLOW_MODE      ?= flow
 
 # Synthesis
-ABC_SCRIPT      = $(FLOW_HOME)/scripts/abc_area.script
+ABC_SCRIPT     ?= flow/abc.script
 ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6
 CLOCK_PERIOD_PS = 7272
+ABC_DELAY_PS   ?= 4000
 KEEP_MODULES    = rls_lane rls_gain ff_fb_filter slicer correlator peak_picker \
                   sample_ingress history_bank symbol_sequencer reg_file core_access \
                   cdc_handshake
@@ -68,10 +72,23 @@ SCAN_CELL        = sg13g2_sdfrbpq_1
 # Placement
 PLACE_DENSITY    = 0.60
 GPL_OPTIONS     ?= -timing_driven -routability_driven
+PLACE_REPAIR_TIMING ?= 1
+PLACE_SETUP_MARGIN   = 0.1
 GRT_ADJUST_M2    = 0.65
 GRT_ADJUST_M3    = 0.5
 GRT_ADJUST_UPPER = 0.15
 
 # Clock tree
 CTS_CLUSTER_SIZE = 8
-CTS_BUF_DISTANCE = 100
+CTS_BUF_DISTANCE = 250
+SETUP_MARGIN     = 0.0
+HOLD_MARGIN      = 0.06
+# Trial runs on a badly timed placement may skip setup repair (0) or cap its
+# passes for each endpoint; the default repairs in full.
+REPAIR_SETUP    ?= 1
+REPAIR_SETUP_PASSES ?=
+
+# Routing
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN     = 10
+ANTENNA_ROUNDS     = 3

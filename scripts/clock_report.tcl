@@ -1,0 +1,222 @@
+# Clock arrivals and skew of a haarlem_dfe database with a clock tree (make check-clocks)
+source flow/setup.tcl
+
+# Skew limit on clk_core at the slow corner, from the specification
+set skew_limit 0.150
+set corners {slow fast}
+set clocks {clk_core clk_reg}
+
+proc fail {message} {
+    puts "CLOCKS FAIL: $message"
+    exit 1
+}
+
+# Late rising arrival of the clock at a pin, in ns. report_clock_skew read far
+# more than the spread of the register arrivals on this kit, so we take the
+# arrivals pin by pin.
+proc arrival {pin clock corner} {
+    tee -quiet -variable text [list report_arrival $pin -scene $corner -digits 4]
+    set found {}
+    foreach line [split [string trim $text] "\n"] {
+        if {[regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge early late]} {
+            if {$name eq $clock && $edge eq "^"} {
+                set found $late
+            }
+        } elseif {[string trim $line] ne ""} {
+            fail "unread line in the arrivals of [get_full_name $pin]: $line"
+        }
+    }
+    if {![string is double -strict $found]} {
+        fail "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+    }
+    return $found
+}
+
+proc summary {values} {
+    set sorted [lsort -real $values]
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    return [list $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+# Database and parasitics
+set database $::env(BUILD_DIR)/6_final.odb
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    set database $::env(CHECK_ODB)
+}
+if {![file exists $database]} {
+    fail "no database at $database"
+}
+read_db $database
+set ::clock_tree_built 1
+if {[catch {prepare_design $::env(FLOW_MODE)} message]} {
+    fail "constraints not clean on $database: $message"
+}
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set estimated 0
+    set parasitics "parasitics from [file tail $spef]"
+} elseif {$routed} {
+    fail "$database is routed, but its extracted parasitics $spef are missing"
+} else {
+    estimate_parasitics -placement
+    set estimated 1
+    set parasitics "parasitics estimated from placement"
+}
+
+# A port that still drives its sinks directly has no tree behind it
+foreach clock $clocks {
+    set fanout 0
+    foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+        incr fanout [$iterm isInputSignal]
+    }
+    if {$fanout > 16} {
+        fail "$clock drives $fanout pins directly, so $database has no clock tree"
+    }
+}
+
+# Registers and SRAM clock pins of each clock
+set macros {}
+foreach master $::env(SRAM_MACROS) {
+    lappend macros {*}[get_cells -quiet -filter "ref_name == $master" *]
+}
+if {[llength $macros] == 0} {
+    fail "no SRAM in $database"
+}
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(SRAM_MACROS)} {
+        lappend registers $pin
+    }
+}
+set clocked 0
+foreach clock $clocks {
+    set sinks($clock) {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(SRAM_MACROS)} {
+            lappend sinks($clock) $pin
+        }
+    }
+    if {[llength $sinks($clock)] == 0} {
+        fail "no register on $clock"
+    }
+    incr clocked [llength $sinks($clock)]
+    set srams($clock) {}
+}
+if {$clocked != [llength $registers]} {
+    fail "[expr {[llength $registers] - $clocked}] registers on neither clk_core nor clk_reg"
+}
+foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        foreach clock [get_property $pin clocks] {
+            lappend srams([get_name $clock]) $pin
+        }
+    }
+}
+
+# Negative run: a delay cell ahead of the latest clk_core register, which must
+# widen the skew beyond the limit
+if {[info exists ::env(CLOCK_REPORT_DELAY_CELL)] && $::env(CLOCK_REPORT_DELAY_CELL) ne ""} {
+    set latest {}
+    set latest_arrival -1.0
+    foreach pin $sinks(clk_core) {
+        set value [arrival $pin clk_core slow]
+        if {$value > $latest_arrival} {
+            set latest $pin
+            set latest_arrival $value
+        }
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_REPORT_DELAY_CELL) -load_pins $latest \
+        -buffer_name clock_report_delay -net_name clock_report_delay
+    if {$estimated} {
+        estimate_parasitics -placement
+    }
+    puts "negative run: $::env(CLOCK_REPORT_DELAY_CELL) inserted ahead of [get_full_name $latest]"
+}
+
+# Registers that capture SRAM read data, through buffers and inverters only
+proc capture_registers {sram_clock} {
+    set macro [get_cells -of_objects $sram_clock]
+    set port [string index [get_property $sram_clock lib_pin_name] 0]
+    set front [get_pins -of_objects $macro -filter "direction == output && lib_pin_name =~ ${port}_DOUT*"]
+    set found {}
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+        set next {}
+        foreach pin $front {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net in {"" NULL}} {
+                continue
+            }
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set master [get_property $cell ref_name]
+                if {[string match sg13g2_sdf* $master]} {
+                    lappend found [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        set front $next
+    }
+    return [lsort -unique $found]
+}
+
+# Arrivals
+puts "clock arrivals in ns, late rising edge, $parasitics"
+puts [format "%-6s %-9s %-29s %6s %7s %7s %7s %7s" corner clock sinks count min mean max spread]
+foreach corner $corners {
+    foreach clock $clocks {
+        set values {}
+        foreach pin $sinks($clock) {
+            lappend values [arrival $pin $clock $corner]
+        }
+        lassign [summary $values] low mean high spread
+        set skew($corner,$clock) $spread
+        puts [format "%-6s %-9s %-29s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock registers [llength $values] \
+            $low $mean $high $spread]
+
+        if {[llength $srams($clock)] == 0} {
+            continue
+        }
+        set values {}
+        set offsets {}
+        foreach pin $srams($clock) {
+            set sram_arrival [arrival $pin $clock $corner]
+            lappend values $sram_arrival
+            foreach capture [capture_registers $pin] {
+                lappend offsets [expr {[arrival $capture $clock $corner] - $sram_arrival}]
+            }
+        }
+        lassign [summary $values] low mean high spread
+        puts [format "%-6s %-9s %-29s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock "SRAM clock pins" [llength $values] \
+            $low $mean $high $spread]
+        if {[llength $offsets] == 0} {
+            fail "no register captures the read data of the SRAMs on $clock"
+        }
+        lassign [summary $offsets] low mean high spread
+        puts [format "%-6s %-9s %-29s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock "capture register minus SRAM" \
+            [llength $offsets] $low $mean $high $spread]
+    }
+}
+
+# Verdict
+set figures [format "clk_core skew %.3f ns at slow (limit %.3f), %.3f at fast, clk_reg %.3f at slow, %s" \
+    $skew(slow,clk_core) $skew_limit $skew(fast,clk_core) $skew(slow,clk_reg) $parasitics]
+if {$skew(slow,clk_core) > $skew_limit} {
+    fail $figures
+}
+puts "CLOCKS PASS: $figures"
