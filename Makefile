@@ -13,6 +13,7 @@ export SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_CELL
 export PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 export CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
 export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
+export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
@@ -28,25 +29,72 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
+# Stages are redone when the content of their inputs or settings changes, not
+# their dates: each stage depends on a stamp that is rewritten only when the
+# hash of its files and settings differs from the last one.
+STAMPS := $(BUILD_DIR)/stamps
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+KIT_SETTINGS       = TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_LEFS SRAM_SLOW_LIBS SRAM_FAST_LIBS SDC_FILE FLOW_MODE
+SYNTH_SETTINGS     = RLS_LANES SLOW_LIB SRAM_SLOW_LIBS ABC_SCRIPT ABC_DELAY_PS ABC_DRIVER_CELL ABC_LOAD_FF \
+                     KEEP_MODULES DONT_USE_CELLS
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) THREADS CORE_UTILIZATION ASPECT_RATIO NOTCH_WIDTH NOTCH_HEIGHT \
+                     CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY MACRO_GAP \
+                     BANK_CHANNEL NOTCH_CLEARANCE STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH \
+                     SCAN_CELL
+PLACE_SETTINGS     = $(KIT_SETTINGS) THREADS PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS \
+                     GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SCAN_CHAINS_CORE SCAN_CHAINS_REG
+CTS_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER \
+                     SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP REPAIR_SETUP_PASSES
+ROUTE_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER \
+                     ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
+FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS
+
+$(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD_DIR)
 	$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl
+$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		flow/pdn.tcl flow/scan_replace.tcl FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl
+$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SETUP) flow/cts.tcl
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb $(SETUP) flow/cts.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(RUN_BACKEND) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl
+$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 # final.tcl writes the .v, .def and .spef beside the database
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(SETUP) flow/final.tcl
+$(STAMPS)/final: $(BUILD_DIR)/5_route.odb $(SETUP) flow/final.tcl FORCE
+	$(call stamp,$(FINAL_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final
 	$(RUN_BACKEND) -log $(BUILD_DIR)/6_final.log flow/final.tcl
 
 # GDS: the kit's cell and SRAM layouts merged into the routed DEF. KLayout finds
@@ -130,3 +178,52 @@ signoff-run: $(BUILD_DIR)/6_final.gds
 
 # The project's own checks that the sign-off command does not make
 signoff-scripts: $(BUILD_DIR)/6_final.odb
+	$(MAKE) -k ci-fourstate check-floorplan check-scan check-clocks check-hold-share
+
+# Own checks of the layout, each with a bad input that it must fail on
+CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+CHECK_ODB     ?= $(BUILD_DIR)/6_final.odb
+CHECK_DIR     ?= build/checks
+
+.PHONY: check-scan check-scan-negative check-clocks check-clocks-negative
+.PHONY: check-hold-share check-hold-share-negative
+
+check-scan:
+	tests/scan/run.sh $(CHECK_NETLIST)
+
+# A cut or swapped scan input must break the trace, and a flip-flop whose scan
+# enable is tied off must fail the shift itself
+check-scan-negative:
+	mkdir -p $(CHECK_DIR)
+	tests/scan/run.sh --damage cut $(CHECK_NETLIST) > $(CHECK_DIR)/scan_cut.log; \
+	test $$? -eq 1 && grep "^SCAN FAIL: chains of .* not whole" $(CHECK_DIR)/scan_cut.log
+	tests/scan/run.sh --damage swap $(CHECK_NETLIST) > $(CHECK_DIR)/scan_swap.log; \
+	test $$? -eq 1 && grep "^SCAN FAIL: chains of .* not whole" $(CHECK_DIR)/scan_swap.log
+	tests/scan/run.sh --damage enable $(CHECK_NETLIST) > $(CHECK_DIR)/scan_enable.log; \
+	test $$? -eq 1 && grep "^SCAN FAIL: chain 5 has" $(CHECK_DIR)/scan_enable.log
+
+# openroad stops without a verdict on a Tcl error, so the recipe gives one
+check-clocks: $(CHECK_ODB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECK_ODB) $(RUN_BACKEND) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/clock_report.log; \
+	grep -q "^CLOCKS \(PASS\|FAIL\)" $(CHECK_DIR)/clock_report.log || { echo "CLOCKS FAIL: openroad stopped"; exit 1; }; \
+	exit $$status
+
+# A delay cell ahead of one register must take the skew over the limit
+check-clocks-negative: $(CHECK_ODB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECK_ODB) CLOCK_REPORT_DELAY_CELL=sg13g2_dlygate4sd3_1 $(RUN_BACKEND) scripts/clock_report.tcl \
+		> $(CHECK_DIR)/clock_report_negative.log 2>&1; \
+	test $$? -eq 1 && grep -q "^negative run: " $(CHECK_DIR)/clock_report_negative.log \
+		&& grep "^CLOCKS FAIL: clk_core skew" $(CHECK_DIR)/clock_report_negative.log
+
+check-hold-share: $(CHECK_ODB)
+	$(OPENROAD) -exit -no_splash -python scripts/hold_share.py $(CHECK_ODB)
+
+# Twenty thousand added delay cells must take the share over the limit
+check-hold-share-negative: $(CHECK_ODB)
+	mkdir -p $(CHECK_DIR)
+	$(OPENROAD) -exit -no_splash -python scripts/hold_share.py --add-hold-buffers 20000 $(CHECK_ODB) \
+		> $(CHECK_DIR)/hold_share_negative.log; \
+	test $$? -eq 1 && grep "^HOLD SHARE FAIL" $(CHECK_DIR)/hold_share_negative.log

@@ -89,6 +89,10 @@ REPAIR_SETUP    ?= 1
 REPAIR_SETUP_PASSES ?=
 
 # Routing
+# Placement keeps 0.5 of Metal3 and 0.15 above in reserve; global routing after
+# the tree and hold repair takes a little more of both.
+ROUTE_ADJUST_M3    = 0.45
+ROUTE_ADJUST_UPPER = 0.10
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
 ANTENNA_ROUNDS     = 3

@@ -71,10 +71,23 @@ check_placement -verbose
 # so they keep more of their tracks in reserve than the upper layers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 pin_access
-global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
+
+# The 96 sample inputs enter at the notch corner beside a history bank's pins,
+# each with its hold delay cell, and leave a small overflow there on Metal3 and
+# Metal5. The router then gets more rounds, and what overflow is left is
+# reported and handed to the detailed router rather than stopping the stage.
+global_route -congestion_report_file $build/5_route_congestion.rpt -verbose \
+    -congestion_iterations 100 -allow_congestion
+set overflow [llength [regexp -all -inline {violation type} \
+    [read [open $build/5_route_congestion.rpt]]]]
+if {$overflow} {
+    puts "WARNING route: global route leaves $overflow congested edges"
+} else {
+    puts "route: global route without overflow"
+}
 
 estimate_parasitics -global_routing
 puts "route: timing at global route"
