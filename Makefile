@@ -132,7 +132,10 @@ report-place: $(BUILD_DIR)/3_place.odb
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/3_place_report.log flow/report.tcl
 
 images: $(BUILD_DIR)/3_place.odb
-	xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(THREADS) flow/images.tcl
+	IMAGE_STAGE=3_place xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(THREADS) flow/images.tcl
+
+images-final: $(BUILD_DIR)/6_final.odb
+	IMAGE_STAGE=6_final xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(THREADS) flow/images.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

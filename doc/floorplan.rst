@@ -25,17 +25,17 @@ for every tie load. Standard cells and SRAMs together fill 53% of the L core:
    H = sqrt(A_core / (1.6 * (1 - 0.35 * 0.45)))      W = 1.6 H
    notch = 0.35 W by 0.45 H
 
-In the latest run A_cells was 1,543,742 um2 and A_sram 525,421 um2, so the L
-core is 3,904,082 um2. The width and height are rounded to the 0.48 um
+In the latest run A_cells was 1,691,338 um2 and A_sram 525,421 um2, so the L
+core is 4,182,565 um2. The width and height are rounded to the 0.48 um
 site and the 3.78 um row, and the core keeps 10.08 um (x) and 11.34 um (y) from
 the die edge for the pins.
 
 ============== ===================== =====================
 item           die (um)              core (um)
 ============== ===================== =====================
-bounding box   2,743.20 x 1,723.68   2,723.04 x 1,701.00
-notch          953.28 x 767.34       953.28 x 767.34
-inner corner   (1,789.92, 956.34)    (1,779.84, 945.00)
+bounding box   2,838.72 x 1,784.16   2,818.56 x 1,761.48
+notch          986.40 x 793.80       986.40 x 793.80
+inner corner   (1,852.32, 990.36)    (1,842.24, 979.02)
 ============== ===================== =====================
 
 The die is the L polygon itself. ``initialize_floorplan`` takes it and cuts
@@ -59,11 +59,11 @@ instance    macro                            place                              
 =========== ================================ ============================================ ====== ======================
 u_mat[0]    RM_IHPSG13_2P_256x32_c2_bm_bist  south edge, west corner                      MX     (10.08, 11.34)
 u_mat[1]    RM_IHPSG13_2P_256x32_c2_bm_bist  south edge, 40 um east of u_mat[0]           MX     (752.64, 11.34)
-u_hist[0]   RM_IHPSG13_1P_256x48_c2_bm_bist  north edge of the west arm, against notch    R0     (1,183.20, 1,591.38)
-u_hist[1]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, top 58 um below the notch         R0     (2,136.48, 767.34)
-u_hist[2]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[1]     R0     (2,136.48, 585.90)
-u_hist[3]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[2]     R0     (2,136.48, 408.24)
-u_prof      RM_IHPSG13_1P_256x32_c2_bm_bist  south edge, east corner                      MX     (2,316.48, 11.34)
+u_hist[0]   RM_IHPSG13_1P_256x48_c2_bm_bist  north edge of the west arm, against notch    R0     (1,245.60, 1,651.86)
+u_hist[1]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, top 58 um below the notch         R0     (2,232.00, 801.36)
+u_hist[2]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[1]     R0     (2,232.00, 619.92)
+u_hist[3]   RM_IHPSG13_1P_256x48_c2_bm_bist  east edge, 60 um channel below u_hist[2]     R0     (2,232.00, 442.26)
+u_prof      RM_IHPSG13_1P_256x32_c2_bm_bist  south edge, east corner                      MX     (2,412.00, 11.34)
 =========== ================================ ============================================ ====== ======================
 
 MX puts the pins on top, R0 at the bottom. The 58 um under the notch leave room
@@ -78,7 +78,7 @@ so that the hold buffers on the SRAM inputs fit there now and in the ECO. The
 detailed placer reads a partial blockage as a hard one and cannot legalize the
 read-data registers beside the pins, so the channel blockages are removed
 after global placement. ``scripts/check_floorplan.py`` measures the density
-that is left (28% at most in the latest run).
+that is left (31% at most in the latest run, r07).
 
 Pins
 ----

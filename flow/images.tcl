@@ -1,6 +1,7 @@
-# Layout pictures of the placed database, run under the GUI
+# Layout pictures of a stage's database, run under the GUI
 source flow/setup.tcl
-read_db $build/3_place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $build/$stage.odb
 gui::fit
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
@@ -15,7 +16,12 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 1600 [file normalize $build/3_place.png]
+save_image -area $area -width 1600 [file normalize $build/$stage.png]
+
+# Congestion is drawn from a global route of the placed database only
+if {$stage ne "3_place"} {
+    exit
+}
 
 # Congestion after global routing
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

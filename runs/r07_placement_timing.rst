@@ -83,6 +83,9 @@ The saved database reads -0.240 ns worst and -0.353 ns total over five
 endpoints, all filter partial products (``u_filter.stage1_b_q`` to
 ``u_filter.stage2_lower``). Every other unit has positive slack.
 
+.. image:: r07_placement.png
+   :width: 450
+
 From ``make report-place`` and ``make check-floorplan`` on that database::
 
    Design area 2335579 um^2 47% utilization.
