@@ -158,10 +158,11 @@ ci-function:
 ci-fourstate:
 	tests/fourstate/run.sh
 
-# Placement in CI is neither timing- nor routability-driven, to keep inside the
-# time that CI allows
+# Placement in CI is neither timing- nor routability-driven and repairs no
+# setup, to keep inside the time that CI allows. The global placer turns both
+# modes on unless told otherwise.
 ci-layout:
-	$(MAKE) place GPL_OPTIONS= PLACE_REPAIR_TIMING=0
+	$(MAKE) place GPL_OPTIONS="-disable_timing_driven -disable_routability_driven" PLACE_REPAIR_TIMING=0
 	$(MAKE) early check-floorplan check-floorplan-negative
 
 early: $(BUILD_DIR)/3_place.odb

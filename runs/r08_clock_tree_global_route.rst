@@ -67,6 +67,14 @@ branches costs setup through the derated, unshared clock paths. Meeting the
 target needs a clock structure of our own (a trunk to the gate locations, with
 gated and ungated sinks behind balanced taps); that is open.
 
+The scan shift simulation passes on the clock tree netlist, with its clock
+buffers and hold cells (``make check-scan CHECK_NETLIST=.../4_cts.v``, 5.4
+minutes)::
+
+   SCAN PASS: 17 chains, 12410 flops, lengths 758 759 758 759 759 758 759 759 758
+   759 758 759 759 758 759 759 272, 13527 bits compared after 1582 clk_core and
+   608 clk_reg shifts, no mismatch
+
 Global route
 ------------
 
