@@ -89,10 +89,11 @@ REPAIR_SETUP    ?= 1
 REPAIR_SETUP_PASSES ?=
 
 # Routing
-# Placement keeps 0.5 of Metal3 and 0.15 above in reserve; global routing after
-# the tree and hold repair takes a little more of both.
+# Placement keeps 0.5 of Metal3 and 0.15 above in reserve. Global routing after
+# the tree and hold repair takes a little more of Metal3, and all of Metal4
+# and Metal5, which stay under 20% used.
 ROUTE_ADJUST_M3    = 0.45
-ROUTE_ADJUST_UPPER = 0.10
+ROUTE_ADJUST_UPPER = 0.0
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
 ANTENNA_ROUNDS     = 3

@@ -75,19 +75,19 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 pin_access
 
-# The 96 sample inputs enter at the notch corner beside a history bank's pins,
-# each with its hold delay cell, and leave a small overflow there on Metal3 and
-# Metal5. The router then gets more rounds, and what overflow is left is
-# reported and handed to the detailed router rather than stopping the stage.
+# The sample nets and the hold cells on them crowd the west ends of the history
+# bank channels, which left a small overflow there. The router gets more rounds.
+# Any overflow left stops the stage once the congestion report is written,
+# because the incremental routes of antenna repair stop on it anyway
+# (GRT-0232).
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose \
     -congestion_iterations 100 -allow_congestion
 set overflow [llength [regexp -all -inline {violation type} \
     [read [open $build/5_route_congestion.rpt]]]]
 if {$overflow} {
-    puts "WARNING route: global route leaves $overflow congested edges"
-} else {
-    puts "route: global route without overflow"
+    error "route: global route leaves $overflow congested edges"
 }
+puts "route: global route without overflow"
 
 estimate_parasitics -global_routing
 puts "route: timing at global route"

@@ -100,7 +100,19 @@ Timing at global route, slow corner: setup -1.284 ns on clk_core (TNS -115.1 ns)
 -0.191 ns; fast corner hold -0.082 ns. Global routing took 23 minutes and pin
 access 11 minutes.
 
-Not done in this run: detailed routing had not finished when this record was
-written, so there are no DRC, antenna, extracted timing, GDS or sign-off
-figures from it. The sample-pin hot spot and the one overflowed edge are
-still to be judged by the detailed router.
+The run then stopped in antenna repair, about 40 minutes later::
+
+   [INFO GRT-0006] Repairing antennas, iteration 1.
+   [INFO GRT-0012] Found 236 antenna violations.
+   [INFO GRT-0012] Found 160 antenna violations.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: route.tcl, 103 GRT-0232
+
+Antenna repair routes the changed nets again, incrementally and without
+``-allow_congestion``, so the one edge that the full route left over stops
+it. The route stage now gives up no reserve on Metal4 and Metal5 (under 20%
+used) and stops with an error as soon as global routing leaves any overflow,
+instead of handing it on.
+
+Not done in this run: no detailed routing, so there are no DRC, antenna,
+extracted timing, GDS or sign-off figures from it.

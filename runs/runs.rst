@@ -16,5 +16,5 @@ r05   detailed placement    -3.334    -559.0     -0.724   not run    n/a    1.66
 r06   function checks       n/a       n/a        n/a      n/a        n/a    n/a     r06_mutant_survivors.rst
 r07   detailed placement    -0.240    -0.353     -0.723   0          n/a    1.81    r07_placement_timing.rst
 r08a  clock tree            -0.726    -5.643     +0.034   n/a        n/a    2.02    r08_clock_tree_global_route.rst
-r08b  global route          -1.284    -115.1     -0.191   1 edge     n/a    2.02    r08_clock_tree_global_route.rst
+r08b  global route (failed) -1.284    -115.1     -0.191   1 edge     n/a    2.02    r08_clock_tree_global_route.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
