@@ -158,11 +158,11 @@ ci-function:
 ci-fourstate:
 	tests/fourstate/run.sh
 
-# Placement in CI is neither timing- nor routability-driven and repairs no
-# setup, to keep inside the time that CI allows. The global placer turns both
-# modes on unless told otherwise.
+# Placement in CI repairs no setup, to keep inside the time that CI allows.
+# Note that the global placer of this OpenROAD is timing- and routability-
+# driven even without the options, and has no flag that turns either off.
 ci-layout:
-	$(MAKE) place GPL_OPTIONS="-disable_timing_driven -disable_routability_driven" PLACE_REPAIR_TIMING=0
+	$(MAKE) place GPL_OPTIONS= PLACE_REPAIR_TIMING=0
 	$(MAKE) early check-floorplan check-floorplan-negative
 
 early: $(BUILD_DIR)/3_place.odb
