@@ -77,17 +77,10 @@ pin_access
 
 # The sample nets and the hold cells on them crowd the west ends of the history
 # bank channels, which left a small overflow there. The router gets more rounds.
-# Any overflow left stops the stage once the congestion report is written,
-# because the incremental routes of antenna repair stop on it anyway
-# (GRT-0232).
+# Any overflow left stops the stage (GRT-0116), because the incremental routes
+# of antenna repair would stop on it anyway (GRT-0232).
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose \
-    -congestion_iterations 100 -allow_congestion
-set overflow [llength [regexp -all -inline {violation type} \
-    [read [open $build/5_route_congestion.rpt]]]]
-if {$overflow} {
-    error "route: global route leaves $overflow congested edges"
-}
-puts "route: global route without overflow"
+    -congestion_iterations 100
 
 estimate_parasitics -global_routing
 puts "route: timing at global route"
