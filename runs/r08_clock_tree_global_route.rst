@@ -114,5 +114,17 @@ it. The route stage now gives up no reserve on Metal4 and Metal5 (under 20%
 used) and stops with an error as soon as global routing leaves any overflow,
 instead of handing it on.
 
+A third global route from the same clock tree database, with no reserve on
+Metal4 and Metal5, finished in 70 seconds without overflow::
+
+   Metal3          636888        332293           52.17%             0 /  0 /  0
+   Metal4          952923        151145           15.86%             0 /  0 /  0
+   Metal5         1207559        120543            9.98%             0 /  0 /  0
+   Total          3108398        786930           25.32%             0 /  0 /  0
+
+That run was stopped by our own overflow test, which counted one entry in the
+congestion report file that the final table no longer had. The stage now lets
+``global_route`` stop on overflow itself.
+
 Not done in this run: no detailed routing, so there are no DRC, antenna,
 extracted timing, GDS or sign-off figures from it.
