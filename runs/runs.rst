@@ -2,7 +2,9 @@ Runs
 ====
 
 One row a run that decided something. Setup and hold are worst slacks at the
-slow corner in ns (func mode, ideal clocks before the clock tree); TNS in ns;
+slow corner in ns (func mode, ideal clocks before the clock tree, placement
+or global-route parasitics before routing, extracted after it); TNS in ns;
+DRC is the detailed router's marker count (the kit's deck has not been run);
 area is standard-cell area in mm2.
 
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
@@ -17,4 +19,5 @@ r06   function checks       n/a       n/a        n/a      n/a        n/a    n/a 
 r07   detailed placement    -0.240    -0.353     -0.723   0          n/a    1.81    r07_placement_timing.rst
 r08a  clock tree            -0.726    -5.643     +0.034   n/a        n/a    2.02    r08_clock_tree_global_route.rst
 r08b  global route (failed) -1.284    -115.1     -0.191   1 edge     n/a    2.02    r08_clock_tree_global_route.rst
+r09   GDS (r05 placement)   -3.508    -887.6     -0.738   0          0      1.85    r09_backend_trial.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
