@@ -30,9 +30,10 @@ time; the interface document says what each does alone.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by the
-flow once the block is routed. At this point only the synthesized netlist and
-the placed database exist (``make place``), and the block is not signed off.
+``make final`` writes the routed database, netlist, DEF, SPEF and GDS
+(``6_final.*`` in the build folder). A LEF abstract and Liberty timing views
+are not written yet. The block is not signed off, and no routed database of
+the current design has been completed.
 The SDC for both modes is ``constraints/haarlem_dfe.sdc``; the mode is chosen
 by the Tcl or environment variable ``MODE`` (``func`` or ``shift``).
 
