@@ -20,14 +20,15 @@ SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route final signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route final views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
-final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds views
+views: $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib
 
 # Stages are redone when the content of their inputs or settings changes, not
 # their dates: each stage depends on a stamp that is rewritten only when the
@@ -96,6 +97,10 @@ $(STAMPS)/final: $(BUILD_DIR)/5_route.odb $(SETUP) flow/final.tcl FORCE
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final
 	$(RUN_BACKEND) -log $(BUILD_DIR)/6_final.log flow/final.tcl
+
+# Hand-off views, one corner a session; the slow one also writes the LEF and SDC
+$(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(RUN_BACKEND) -log $(BUILD_DIR)/6_views_$*.log flow/views.tcl
 
 # GDS: the kit's cell and SRAM layouts merged into the routed DEF. KLayout finds
 # the LEFs relative to the DEF, so the technology file is generated beside it. A

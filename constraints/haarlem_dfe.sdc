@@ -47,7 +47,11 @@ set_timing_derate -late 1.05 -net_delay
 # Port environment
 # Every input has the driver and every output the load of the limits, in both
 # modes: sign-off asks for a driver on each input, clocks and resets included.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The block's timing views are written without the drivers, because a timing
+# model counts the clock port's driver into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.030 [all_outputs]
 set_max_transition 1.2 [current_design]
 

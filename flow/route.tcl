@@ -91,6 +91,25 @@ foreach corner {slow fast} {
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
 }
 
+# Hold at global route
+# The tree was repaired with placement parasitics, and the routed clock wires
+# move its arrivals. Setup is left alone here, because it reads about 0.6 ns
+# worse at global route than after extraction.
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_hold.rpt
+
+estimate_parasitics -global_routing
+puts "route: timing after hold repair"
+report_tns -max -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+    puts "route: corner $corner"
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+}
+
 # Antennas from the global routes
 repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)

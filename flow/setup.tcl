@@ -44,8 +44,10 @@ proc prepare_design {mode} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# From the clock tree on, the constraints propagate the clocks
 proc load_stage {name mode} {
     read_db $::build/$name.odb
+    set ::clock_tree_built [expr {[scan $name %d] >= 4}]
     prepare_design $mode
 }
 

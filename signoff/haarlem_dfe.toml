@@ -57,3 +57,41 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 30
+
+# Clock-domain crossings (specification, section Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request"]
+reason = "four-phase handshake between clk_reg and clk_core, each direction through a two-stage sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_held"]
+to = ["u_cdc.request_data"]
+reason = "request data are held in the clk_reg domain while the request is up and captured on clk_core through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.reply_data"]
+to = ["u_reg_file.reg_rdata"]
+reason = "reply data are held in the clk_core domain while the acknowledge is up and read on clk_reg only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset asserts asynchronously and is released through the two-stage reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "register-port reset asserts asynchronously and is released through the two-stage reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the far side of the handshake, through a two-stage reset_sync in that side's domain"
