@@ -141,7 +141,13 @@ if {$::env(REPAIR_SETUP)} {
     if {$::env(REPAIR_SETUP_PASSES) ne ""} {
         set passes [list -max_passes $::env(REPAIR_SETUP_PASSES)]
     }
+    # The repair strings chains of rebuffer cells on side paths, which then end
+    # up on critical ones (34 in a row, 3.9 ns, on a filter path after one
+    # repair), so the chains are removed and the repair run again.
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$passes -verbose
+    remove_buffer_chains
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$passes -verbose
+    remove_buffer_chains
 } else {
     puts "WARNING cts: setup repair skipped (REPAIR_SETUP=0)"
 }
