@@ -11,22 +11,23 @@ export MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY MACRO_GAP BANK_CHANNEL NOTCH_C
 export STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
 export SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_CELL
 export PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
-export CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
+export CLOCK_STRUCTURE CTS_CLUSTER_SIZE CTS_BUF_DISTANCE TRUNK_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
 export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
-export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
+export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_REPAIR
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route final views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route repair final views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+repair: $(BUILD_DIR)/5_repair.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds views
 views: $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib
 
@@ -53,11 +54,13 @@ FLOORPLAN_SETTINGS = $(KIT_SETTINGS) THREADS CORE_UTILIZATION ASPECT_RATIO NOTCH
                      SCAN_CELL
 PLACE_SETTINGS     = $(KIT_SETTINGS) THREADS PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS \
                      GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SCAN_CHAINS_CORE SCAN_CHAINS_REG
-CTS_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER \
+CTS_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE CTS_CLUSTER_SIZE CTS_BUF_DISTANCE TRUNK_BUF_DISTANCE CTS_CLUSTER_DIAMETER \
                      SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP REPAIR_SETUP_PASSES
 ROUTE_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER \
                      ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
-FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS
+REPAIR_SETTINGS    = $(KIT_SETTINGS) BACKEND_THREADS SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 \
+                     ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS
+FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR
 
 $(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
@@ -79,7 +82,7 @@ $(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/scan_
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
-$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb $(SETUP) flow/cts.tcl FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb $(SETUP) flow/cts.tcl flow/clock_trunk.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
@@ -91,8 +94,21 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
-# final.tcl writes the .v, .def and .spef beside the database
-$(STAMPS)/final: $(BUILD_DIR)/5_route.odb $(SETUP) flow/final.tcl FORCE
+# The repair stage after routing runs only with ROUTE_REPAIR=1
+ifeq ($(ROUTE_REPAIR),1)
+FINAL_INPUT = 5_repair
+else
+FINAL_INPUT = 5_route
+endif
+
+$(STAMPS)/repair: $(BUILD_DIR)/5_route.odb $(SETUP) flow/repair.tcl FORCE
+	$(call stamp,$(REPAIR_SETTINGS))
+
+$(BUILD_DIR)/5_repair.odb: $(STAMPS)/repair
+	$(RUN_BACKEND) -log $(BUILD_DIR)/5_repair.log flow/repair.tcl
+
+# final.tcl writes the .v, .def and a SPEF for each corner beside the database
+$(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb $(SETUP) flow/final.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final

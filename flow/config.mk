@@ -79,8 +79,12 @@ GRT_ADJUST_M3    = 0.5
 GRT_ADJUST_UPPER = 0.15
 
 # Clock tree
+# builder: OpenROAD's tree builder; trunk: flow/clock_trunk.tcl, whose longest
+# clock edge before a repeater is TRUNK_BUF_DISTANCE in um
+CLOCK_STRUCTURE   ?= builder
 CTS_CLUSTER_SIZE = 8
 CTS_BUF_DISTANCE = 250
+TRUNK_BUF_DISTANCE = 400
 SETUP_MARGIN     = 0.0
 HOLD_MARGIN      = 0.06
 # Trial runs on a badly timed placement may skip setup repair (0) or cap its
@@ -97,3 +101,6 @@ ROUTE_ADJUST_UPPER = 0.0
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
 ANTENNA_ROUNDS     = 3
+# Timing repair on the routed database (flow/repair.tcl): 1 runs it before the
+# final views. It has not yet completed a run, so it is off by default.
+ROUTE_REPAIR      ?= 0

@@ -4,21 +4,27 @@ load_stage 3_place $::env(FLOW_MODE)
 estimate_parasitics -placement
 
 # Tree
-# The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most 8 sinks. buf_4 and buf_8 below a buf_16 root take a third less area than
-# the builder's own choice of buf_16 throughout, and dummy loads are left out.
-# Neither moved the spread of the register arrivals by more than 30 ps.
-# Non-default rules are left off because repair_timing stops with ODB-0445 on a
-# tree that carries them.
-clock_tree_synthesis \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -dont_use_dummy_load \
-    -apply_ndr none \
-    -repair_clock_nets
+# CLOCK_STRUCTURE selects the tree builder of OpenROAD (builder) or our own
+# structure (trunk), which also hangs the SRAM clock pins.
+if {$::env(CLOCK_STRUCTURE) eq "trunk"} {
+    source flow/clock_trunk.tcl
+} else {
+    # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at
+    # most 8 sinks. buf_4 and buf_8 below a buf_16 root take a third less area than
+    # the builder's own choice of buf_16 throughout, and dummy loads are left out.
+    # Neither moved the spread of the register arrivals by more than 30 ps.
+    # Non-default rules are left off because repair_timing stops with ODB-0445 on a
+    # tree that carries them.
+    clock_tree_synthesis \
+        -root_buf sg13g2_buf_16 \
+        -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+        -sink_clustering_enable \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+        -dont_use_dummy_load \
+        -apply_ndr none \
+        -repair_clock_nets
+}
 detailed_placement
 global_connect
 
@@ -78,49 +84,51 @@ proc remove_unloaded {net} {
     }
 }
 
-set block [ord::get_db_block]
-foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock]} {
-        continue
-    }
-    foreach port {A B} {
-        set clock [$sram findITerm ${port}_CLK]
-        set registers [read_registers $sram $port]
-        if {$clock eq "NULL" || [llength $registers] == 0} {
+if {$::env(CLOCK_STRUCTURE) ne "trunk"} {
+    set block [ord::get_db_block]
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} {
             continue
         }
-        set pin [get_pins "[$sram getName]/${port}_CLK"]
-        set target 0.0
-        foreach register $registers {
-            set target [expr {$target + [get_property $register arrival_max_rise]}]
-        }
-        set target [expr {$target / [llength $registers]}]
-        set arrival [get_property $pin arrival_max_rise]
-        set start $arrival
-        set best [$clock getNet]
-        set best_arrival $arrival
-        set net $best
-        while {$arrival > $target} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                break
+        foreach port {A B} {
+            set clock [$sram findITerm ${port}_CLK]
+            set registers [read_registers $sram $port]
+            if {$clock eq "NULL" || [llength $registers] == 0} {
+                continue
             }
-            set input [[$driver getInst] findITerm A]
-            set net [$input getNet]
-            set arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
-            if {[llength [$net getITerms]] <= 8 && abs($arrival - $target) < abs($best_arrival - $target)} {
-                set best $net
-                set best_arrival $arrival
+            set pin [get_pins "[$sram getName]/${port}_CLK"]
+            set target 0.0
+            foreach register $registers {
+                set target [expr {$target + [get_property $register arrival_max_rise]}]
             }
+            set target [expr {$target / [llength $registers]}]
+            set arrival [get_property $pin arrival_max_rise]
+            set start $arrival
+            set best [$clock getNet]
+            set best_arrival $arrival
+            set net $best
+            while {$arrival > $target} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set input [[$driver getInst] findITerm A]
+                set net [$input getNet]
+                set arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
+                if {[llength [$net getITerms]] <= 8 && abs($arrival - $target) < abs($best_arrival - $target)} {
+                    set best $net
+                    set best_arrival $arrival
+                }
+            }
+            set old [$clock getNet]
+            if {$best ne $old} {
+                $clock disconnect
+                $clock connect $best
+                remove_unloaded $old
+            }
+            puts [format "cts: %s/%s_CLK at %.3f ns, its %d read registers at %.3f ns, now on %s at %.3f ns" \
+                [$sram getName] $port $start [llength $registers] $target [$best getName] $best_arrival]
         }
-        set old [$clock getNet]
-        if {$best ne $old} {
-            $clock disconnect
-            $clock connect $best
-            remove_unloaded $old
-        }
-        puts [format "cts: %s/%s_CLK at %.3f ns, its %d read registers at %.3f ns, now on %s at %.3f ns" \
-            [$sram getName] $port $start [llength $registers] $target [$best getName] $best_arrival]
     }
 }
 estimate_parasitics -placement

@@ -1,6 +1,12 @@
 # Final views of the routed block and its timing from extracted parasitics
 source flow/setup.tcl
-load_stage 5_route $::env(FLOW_MODE)
+# The timing repair after routing is a stage of its own that is run only when
+# ROUTE_REPAIR is 1.
+if {$::env(ROUTE_REPAIR)} {
+    load_stage 5_repair $::env(FLOW_MODE)
+} else {
+    load_stage 5_route $::env(FLOW_MODE)
+}
 
 # Views
 # These are written before extraction, because extract_parasitics drops the
@@ -10,20 +16,13 @@ write_verilog $build/6_final.v
 write_def $build/6_final.def
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-
+extract_corners 6_final
 puts "final: timing from extracted parasitics"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 report_clock_latency -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
+report_timing_summary final
 foreach corner {slow fast} {
-    puts "final: corner $corner"
-    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
     report_checks -path_delay max -scenes $corner -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -scenes $corner -digits 3
 }

@@ -91,10 +91,18 @@ foreach corner {slow fast} {
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
 }
 
-# Hold at global route
-# The tree was repaired with placement parasitics, and the routed clock wires
-# move its arrivals. Setup is left alone here, because it reads about 0.6 ns
-# worse at global route than after extraction.
+# Slew, capacitance and hold at global route
+# The antenna cells load the SRAM nets, and the routed wires differ from the
+# placement estimate, so slew and capacitance are repaired again. The tree was
+# repaired with placement parasitics, and the routed clock wires move its
+# arrivals. Setup is left alone here, because it reads about 0.6 ns worse at
+# global route than after extraction.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_design.rpt
+estimate_parasitics -global_routing
+
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental

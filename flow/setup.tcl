@@ -163,3 +163,66 @@ proc remove_buffer_chains {} {
         remove_buffers {*}$chained
     }
 }
+
+# Parasitics from the routed wires, one SPEF a corner
+# The extraction rules are nominal, so the capacitance is raised by 12% for the
+# slow corner and lowered by 12% for the fast one.
+proc extract_corners {prefix} {
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $::build/${prefix}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/${prefix}_$corner.spef
+    }
+}
+
+# Timing summary at both corners
+proc report_timing_summary {stage} {
+    puts "$stage: timing"
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+    foreach corner {slow fast} {
+        puts "$stage: corner $corner"
+        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+    }
+}
+
+# Hold at the SRAM inputs
+# The SRAMs sample their inputs late and need about 1 ns of hold at the slow
+# corner, which repair_timing mends one buffer at a time. Each input with a hold
+# miss gets a chain of delay cells beside the SRAM pin instead, one cell at a
+# time until the pin meets the margin at every corner, up to four cells.
+set ::sram_hold_cells 0
+proc repair_sram_hold {margin} {
+    set cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set added 0
+    foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+            if {[string match *_CLK [get_name $pin]]} {
+                continue
+            }
+            for {set cells 0} {$cells < 4} {incr cells} {
+                set slack [get_property $pin slack_min]
+                if {$slack eq "INF" || $slack >= $margin} {
+                    break
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name sram_hold_$::sram_hold_cells -net_name sram_hold_net_$::sram_hold_cells
+                incr ::sram_hold_cells
+                incr added
+            }
+        }
+    }
+    puts "repair: $added delay cells at the SRAM inputs"
+}

@@ -26,7 +26,7 @@ set ::MODE func
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FILE)
-read_spef $build/6_final.spef
+read_spef $build/6_final_$corner.spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
     $build/$::env(DESIGN_NAME)_$corner.lib

@@ -95,3 +95,11 @@ scheme = "reset"
 from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
 modes = ["func"]
 reason = "each domain's synchronized reset also clears the far side of the handshake, through a two-stage reset_sync in that side's domain"
+
+# Registers that synthesis moves in the gain unit's reciprocal step: the netlist
+# holds three bits of shift_i as registers beside lead, and no seed[15], because
+# every reciprocal table entry has its top bit set and seed has no reset. What
+# these registers feed is compared over the random runs.
+[[retimed]]
+registers = ["u_gain.lead", "u_gain.seed"]
+reason = "Yosys moves the leading-one register across the shift-amount subtraction and ties the reciprocal seed's top bit, which every table entry sets, to a constant"

@@ -1,0 +1,117 @@
+# Timing repair on the routed block, with extracted parasitics
+source flow/setup.tcl
+load_stage 5_route $::env(FLOW_MODE)
+set block [ord::get_db_block]
+
+extract_corners 5_repair_before
+report_timing_summary repair
+
+# Connections before the repair
+# A net whose pins change, move or change cell size loses its wires, so that
+# the router lays it again. The others keep theirs.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# The global routes are laid again, so that the incremental route after the
+# repair has the other nets' usage. The detailed wires stay.
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+pin_access
+global_route -congestion_iterations 100
+global_route -start_incremental
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_sram_hold $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+    remove_buffer_chains
+} else {
+    puts "WARNING repair: setup repair skipped (REPAIR_SETUP=0)"
+}
+
+# Legalization
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+puts "repair: $changed nets changed"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $build/5_repair_congestion.rpt
+filler_placement [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
+global_connect
+detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1
+
+# Antennas, as at the end of the route stage
+set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas -report_file $build/5_repair_antennas.rpt] == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1
+}
+set antenna_violations [check_antennas -report_file $build/5_repair_antennas.rpt]
+check_placement -verbose
+check_supplies
+check_constraints
+
+# The database is saved ahead of extraction, which drops the router's patches.
+save_stage 5_repair
+if {$antenna_violations} {
+    puts "WARNING repair: $antenna_violations antenna violations remain"
+}
+
+extract_corners 5_repair
+report_timing_summary repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators
