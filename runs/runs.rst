@@ -20,4 +20,9 @@ r07   detailed placement    -0.240    -0.353     -0.723   0          n/a    1.81
 r08a  clock tree            -0.726    -5.643     +0.034   n/a        n/a    2.02    r08_clock_tree_global_route.rst
 r08b  global route (failed) -1.284    -115.1     -0.191   1 edge     n/a    2.02    r08_clock_tree_global_route.rst
 r09   GDS (r05 placement)   -3.508    -887.6     -0.738   0          0      1.85    r09_backend_trial.rst
+r10   GDS, sign-off run     -0.155    -1.775     -0.220   0          1      1.99    r10_first_routed_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
+
+The r09 hold figure was read with ideal clocks (found in r10). The r10 row
+gives sign-off's figures: setup at the slow corner, hold at its worst corner
+(fast), DRC as the routing check's markers.
