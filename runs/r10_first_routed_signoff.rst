@@ -73,7 +73,9 @@ electrical  FAIL     slew, SRAM output load, clock root fanout 32
 sdc         PASS
 constrained PASS
 exceptions  PASS
-drc, lvs    started  verdicts not in this record
+lvs         FAIL     11 of 12 items: 4 wires touch the inner Metal1 of
+                     256x48 SRAMs at their edge
+drc         started  verdict not in this record
 =========== ======== =====================================================
 
 Sign-off's figures: clock latency 3.98 ns, clock skew 0.886 ns, port skew
@@ -111,6 +113,10 @@ What the misses come from
   cells had been resized (DRT-1010); the script now also rips up those
   nets, and has not been run since.
 
-Not done: DRC and LVS verdicts, the project's own checks on the routed
+LVS found four wires that touch the inner Metal1 of the 256x48 history-bank
+SRAMs at their edge, one of them where the routing check has its marker;
+the abstract's obstruction does not keep the router off that metal there.
+
+Not done: the DRC verdict, the project's own checks on the routed
 netlist (scan shift, clock report, hold share), the views' check against
 the top level.
