@@ -1,6 +1,12 @@
 # Haarlem-DFE build: synthesis to placement here, later stages in flow/
 include flow/config.mk
 
+# The ECO revision (specification, section ECO) builds with its own constraints
+# and finishes the stage that eco/eco.tcl writes
+ifeq ($(ECO),1)
+SDC_FILE    = constraints/haarlem_dfe_eco.sdc
+endif
+
 export DESIGN_NAME DESIGN_JSON BUILD_DIR RLS_LANES THREADS
 export PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
 export SRAM_MACROS SRAM_LEFS SRAM_SLOW_LIBS SRAM_FAST_LIBS
@@ -14,13 +20,14 @@ export PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS GRT_ADJU
 export CLOCK_STRUCTURE CTS_CLUSTER_SIZE CTS_BUF_DISTANCE TRUNK_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
 export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
 export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_REPAIR
+export ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ECO_SRAM_OUTPUT_SPAN ROW_CUT_HALO SRAM_EDGE_REACH PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL SLEW_MARGIN CAP_MARGIN
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route repair final views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route repair final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -59,8 +66,9 @@ CTS_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE CTS_CLUSTER
 ROUTE_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER \
                      ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
 REPAIR_SETTINGS    = $(KIT_SETTINGS) BACKEND_THREADS SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 \
-                     ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS
-FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR
+                     ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS ROW_CUT_HALO SRAM_EDGE_REACH \
+                     PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL SLEW_MARGIN CAP_MARGIN
+FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR FINAL_INPUT
 
 $(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
@@ -95,16 +103,20 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 # The repair stage after routing runs only with ROUTE_REPAIR=1
-ifeq ($(ROUTE_REPAIR),1)
+ifeq ($(ECO),1)
+FINAL_INPUT = 5_eco
+else ifeq ($(ROUTE_REPAIR),1)
 FINAL_INPUT = 5_repair
 else
 FINAL_INPUT = 5_route
 endif
 
-$(STAMPS)/repair: $(BUILD_DIR)/5_route.odb $(SETUP) flow/repair.tcl FORCE
+$(STAMPS)/repair: $(BUILD_DIR)/5_route.odb $(SETUP) flow/extract.tcl flow/repair.tcl flow/repair_procs.tcl FORCE
 	$(call stamp,$(REPAIR_SETTINGS))
 
+# Extraction runs in a session of its own (see flow/extract.tcl)
 $(BUILD_DIR)/5_repair.odb: $(STAMPS)/repair
+	EXTRACT_STAGE=5_route EXTRACT_PREFIX=5_repair_before $(RUN_BACKEND) -log $(BUILD_DIR)/5_repair_extract.log flow/extract.tcl
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_repair.log flow/repair.tcl
 
 # final.tcl writes the .v, .def and a SPEF for each corner beside the database
@@ -112,7 +124,28 @@ $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb $(SETUP) flow/final.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final
-	$(RUN_BACKEND) -log $(BUILD_DIR)/6_final.log flow/final.tcl
+	FINAL_STAGE=$(FINAL_INPUT) $(RUN_BACKEND) -log $(BUILD_DIR)/6_final.log flow/final.tcl
+
+# ECO revision
+# eco/eco.tcl runs on the final database of the frozen block (variant
+# ECO_BASE, built here first) in a build folder of its own (ECO_VARIANT); the
+# final stage, GDS and views then follow as for the block, with the ECO
+# constraints. The frozen block's RTL, scripts and database stay as they are.
+ECO_BASE    ?= base
+ECO_VARIANT ?= eco
+ECO_START    = build/$(DESIGN_NAME)/$(ECO_BASE)
+ECO_SETTINGS = $(KIT_SETTINGS) BACKEND_THREADS ECO_BASE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ECO_SRAM_OUTPUT_SPAN PORT_BUFFER_CELL CAP_MARGIN SETUP_MARGIN \
+               GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS
+
+eco:
+	$(MAKE) final VARIANT=$(ECO_BASE) BUILD_DIR=$(ECO_START)
+	$(MAKE) final ECO=1 VARIANT=$(ECO_VARIANT) BUILD_DIR=build/$(DESIGN_NAME)/$(ECO_VARIANT)
+
+$(STAMPS)/eco: $(ECO_START)/6_final.odb $(SETUP) eco/eco.tcl FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
+	ECO_START=$(ECO_START) $(RUN_BACKEND) -log $(BUILD_DIR)/5_eco.log eco/eco.tcl
 
 # Hand-off views, one corner a session; the slow one also writes the LEF and SDC
 $(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl

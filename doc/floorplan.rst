@@ -175,3 +175,54 @@ pin.
 The latest placement holds 12,410 scan flip-flops. The sixteen clk_core chains
 hold 758 or 759 each and chain 16 holds 272, all under the limit of 800.
 Eleven core chains would have held over 1,000 each.
+
+Repair after routing
+--------------------
+
+``flow/repair.tcl`` works on the routed database with parasitics that
+``flow/extract.tcl`` extracts from it in a session of its own (extraction
+rewrites the wires of the database it runs on, and the detailed router then
+refuses them with DRT-1010). Its edits, in ``flow/repair_procs.tcl``, find their
+objects by query and do nothing where nothing is wrong:
+
+- Rows at SRAM edges. The four 256x48 SRAMs stand with their lower edge on a
+  row boundary. The row below then puts its Metal1 rail, and the rails of the
+  cells in it, 0.22 um inside the SRAM, where the SRAM has Metal1 all along its
+  lower edge from 1.45 um in (sign-off's LVS check reports it as a wire that
+  touches the SRAM's inner Metal1). The floorplan's row cut (``cut_rows``) has
+  no vertical halo, so it keeps that row. ``clear_sram_edge_rows`` cuts such a
+  row and its followpin rail back from the SRAM's width plus 0.96 um. On the
+  routed block that moved 810 cells, most of them antenna diodes and delay
+  cells at the SRAM pins, into the pin channels, and global routing then
+  overflowed (GRT-0232, run r11, first try), so ``SRAM_EDGE_REACH`` is 0 and the
+  edit finds nothing. The fault stays open until the floorplan's row cut gets a
+  vertical halo, which needs a new run from the floorplan on.
+- A buffer at every switching port whose net meets anything but buffers:
+  inputs drive the logic through it, outputs take it between their driver and
+  the pin.
+- Clock nets over the fanout limit of 8 (the tree builder left three root
+  buffers driving 32 leaf buffers) are split into groups of at most 8 by
+  halving their box, each group behind a buffer of the driver's cell.
+- Leaf clock nets with a register clock pin over 0.15 ns of slew at the slow
+  corner (sign-off's limit is 150 ps at typical, about 0.8 of the slow figure)
+  get a buffer beside each group of their registers within 60 um.
+- Slew and capacitance repair, hold repair (delay cells at the SRAM inputs
+  first), slew again, setup, and hold again.
+
+Only new, resized and displaced cells are legalized; every other cell is
+locked. A net whose pins, places or cells changed loses its wires and is routed
+again, incrementally; the others keep theirs.
+
+ECO revision
+------------
+
+The extended-temperature revision is made by ``eco/eco.tcl`` on the frozen
+block's final database (``make eco``, or ``make final ECO=1 VARIANT=eco
+ECO_BASE=<frozen variant>``), with ``constraints/haarlem_dfe_eco.sdc``: the
+block's constraints with 60 ps of hold uncertainty and a transition limit of
+0.8 ns. The clock tree, the SRAMs and the pins are left alone: the script
+repairs slew, hold and setup, which only adds and resizes cells, and only new
+and resized cells are placed. Its sign-off configuration is
+``signoff/haarlem_dfe_eco.toml``, with the block's limits, the ECO's
+constraints, a ``[frozen]`` table against the frozen block's final database
+and a goal of at most 1,200 added cells.

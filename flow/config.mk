@@ -101,6 +101,33 @@ ROUTE_ADJUST_UPPER = 0.0
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
 ANTENNA_ROUNDS     = 3
-# Timing repair on the routed database (flow/repair.tcl): 1 runs it before the
-# final views. It has not yet completed a run, so it is off by default.
-ROUTE_REPAIR      ?= 0
+# Repair on the routed database (flow/repair.tcl, flow/repair_procs.tcl): 1 runs
+# it before the final views.
+ROUTE_REPAIR      ?= 1
+# Rows whose edge lies within SRAM_EDGE_REACH um of an SRAM's lower or upper
+# edge lose the piece beside it, widened by ROW_CUT_HALO um as at the floorplan.
+# With 0.4 um the routed block lost four rows and 810 cells had to move into
+# the pin channels under the SRAMs, where global routing then overflowed
+# (GRT-0232, run r11): the cut belongs to the floorplan, so it is 0 here.
+ROW_CUT_HALO      = 0.96
+SRAM_EDGE_REACH   = 0
+PORT_BUFFER_CELL  = sg13g2_buf_4
+MAX_FANOUT        = 8
+# Clock-pin slew at the slow corner above which a leaf net gets buffers beside
+# its registers (sign-off's limit is 150 ps at typical, which is about 0.8 of
+# the slow corner's figure), and the span of register group that one serves
+CLOCK_PIN_SLEW    = 0.15
+CLOCK_LEAF_SPAN   = 60
+CLOCK_LEAF_CELL   = sg13g2_buf_8
+# Margins for slew and capacitance repair after routing, in percent
+SLEW_MARGIN       = 10
+CAP_MARGIN        = 10
+
+# ECO revision (eco/eco.tcl): hold margin over the ECO constraints' 60 ps of
+# uncertainty, and slew margin under their 0.8 ns limit, in percent
+ECO_HOLD_MARGIN   = 0.04
+ECO_SLEW_MARGIN   = 10
+# SRAM inputs over this slew (ns, slow corner) and SRAM outputs whose net
+# spans more than this (um) get a buffer beside the pin
+ECO_SRAM_PIN_SLEW    = 0.45
+ECO_SRAM_OUTPUT_SPAN = 150

@@ -1,8 +1,11 @@
 # Final views of the routed block and its timing from extracted parasitics
 source flow/setup.tcl
-# The timing repair after routing is a stage of its own that is run only when
-# ROUTE_REPAIR is 1.
-if {$::env(ROUTE_REPAIR)} {
+# The stage to finish: FINAL_STAGE where the Makefile names it (the ECO
+# revision's 5_eco), else the repair after routing, which is a stage of its own
+# run only when ROUTE_REPAIR is 1.
+if {[info exists ::env(FINAL_STAGE)] && $::env(FINAL_STAGE) ne ""} {
+    load_stage $::env(FINAL_STAGE) $::env(FLOW_MODE)
+} elseif {$::env(ROUTE_REPAIR)} {
     load_stage 5_repair $::env(FLOW_MODE)
 } else {
     load_stage 5_route $::env(FLOW_MODE)

@@ -1,10 +1,18 @@
-# Timing repair on the routed block, with extracted parasitics
+# Repair on the routed block, with extracted parasitics: layout faults at the
+# SRAM edges, port buffers, clock fanout and clock-pin slew, then slew,
+# capacitance, hold and setup
 source flow/setup.tcl
+source flow/repair_procs.tcl
 load_stage 5_route $::env(FLOW_MODE)
 set block [ord::get_db_block]
 
-extract_corners 5_repair_before
+# The parasitics come from flow/extract.tcl, run on the same database in a
+# session of its own, because extraction rewrites the wires it reads.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_repair_before_$corner.spef
+}
 report_timing_summary repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Connections before the repair
 # A net whose pins change, move or change cell size loses its wires, so that
@@ -41,22 +49,44 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 pin_access
 global_route -congestion_iterations 100
 global_route -start_incremental
+
+# Layout and electrical faults (flow/repair_procs.tcl)
+# The rows along an SRAM edge go before anything is placed again; the cells
+# that stood in them are legalized with the new ones.
+set displaced [dict create]
+foreach name [clear_sram_edge_rows $::env(ROW_CUT_HALO) $::env(SRAM_EDGE_REACH)] {
+    dict set displaced $name 1
+}
+buffer_port_nets $::env(PORT_BUFFER_CELL)
+split_clock_fanout $::env(MAX_FANOUT)
+repair_clock_leaves $::env(CLOCK_PIN_SLEW) $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Hold, then slew again (a delay cell on a long net is slow), then setup, then
+# hold again for what the setup repair moved
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_sram_hold $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
     remove_buffer_chains
 } else {
     puts "WARNING repair: setup repair skipped (REPAIR_SETUP=0)"
 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+report_timing_summary repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalization
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
+# Cells that the repair left alone are locked, so that only new, resized and
+# displaced cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $displaced $name]} {
+        continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
@@ -83,7 +113,8 @@ dict for {name pins} $after {
 puts "repair: $changed nets changed"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build/5_repair_congestion.rpt
+# A little overflow is left to the detailed router rather than stopping here
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_repair_congestion.rpt
 filler_placement [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 global_connect
 detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1
@@ -106,7 +137,7 @@ check_placement -verbose
 check_supplies
 check_constraints
 
-# The database is saved ahead of extraction, which drops the router's patches.
+# The database is saved ahead of extraction, which rewrites the wires.
 save_stage 5_repair
 if {$antenna_violations} {
     puts "WARNING repair: $antenna_violations antenna violations remain"

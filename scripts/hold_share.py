@@ -13,8 +13,9 @@ import odb
 
 SHARE_LIMIT = 0.08
 
-# repair_timing -hold names each buffer it inserts holdN
-HOLD_NAME = re.compile(r"hold\d+")
+# repair_timing -hold names each buffer it inserts holdN, and the repair stage
+# names the delay cells at the SRAM inputs sram_hold_N
+HOLD_NAME = re.compile(r"hold\d+|sram_hold_\d+")
 
 # Physical-only cells hold no logic and count as neither hold buffers nor cell area
 PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_")

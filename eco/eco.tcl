@@ -1,0 +1,179 @@
+# ECO to the extended-temperature revision (specification, section ECO), run
+# on the frozen block's routed database: 60 ps of hold uncertainty and a 0.8 ns
+# transition limit, from constraints/haarlem_dfe_eco.sdc. The clock tree, the
+# SRAMs and the pins stay as they are; cells are only added or resized, and only
+# new and resized cells are placed. Setup is repaired where the new cells cost it.
+source flow/setup.tcl
+set start $::env(ECO_START)
+read_db $start/6_final.odb
+set ::clock_tree_built 1
+prepare_design $::env(FLOW_MODE)
+set block [ord::get_db_block]
+# The frozen block's own extraction of this database
+foreach corner {slow fast} {
+    read_spef -corner $corner $start/6_final_$corner.spef
+}
+puts "eco: start"
+report_timing_summary eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SRAM pins on long nets
+# An SRAM input far from its driver sees a slow edge (the Liberty limit is
+# 0.6 ns at the slow corner), and an SRAM output on a long net a load over its
+# 64 fF limit. Such an input gets a buffer beside the pin that drives it alone,
+# and such an output a buffer beside the pin that drives the rest of the net.
+proc buffer_sram_pins {max_slew max_span cell_name} {
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set added 0
+    foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $sram] {
+            if {[string match *_CLK [get_name $pin]]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[get_property $pin direction] eq "input"} {
+                set slew [get_property $pin slew_max]
+                if {$slew eq "" || $slew <= $max_slew} {
+                    continue
+                }
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
+            } else {
+                set span 0.0
+                foreach other [$net getITerms] {
+                    set b [[$other getInst] getBBox]
+                    set d [expr {(abs(([$b xMin] + [$b xMax]) / 2.0 / $dbu - $x)
+                                  + abs(([$b yMin] + [$b yMax]) / 2.0 / $dbu - $y))}]
+                    set span [expr {max($span, $d)}]
+                }
+                if {$span <= $max_span} {
+                    continue
+                }
+                insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
+                    -location [list $x $y] -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
+            }
+            incr added
+        }
+    }
+    puts "eco: $added buffers at SRAM pins"
+    return $added
+}
+
+# Connections and cells before the ECO
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+pin_access
+global_route -congestion_iterations 100
+global_route -start_incremental
+
+# Transition first, then hold with the new uncertainty, then setup
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) $::env(ECO_SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_timing_summary eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Only new and resized cells are placed
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+        continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: $added cells added, $resized resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+puts "eco: $changed nets changed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco_congestion.rpt
+set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas -report_file $build/5_eco_antennas.rpt] == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+}
+set antenna_violations [check_antennas -report_file $build/5_eco_antennas.rpt]
+check_placement -verbose
+check_supplies
+check_constraints
+
+# Saved ahead of extraction, which rewrites the wires
+save_stage 5_eco
+if {$antenna_violations} {
+    puts "WARNING eco: $antenna_violations antenna violations remain"
+}
+extract_corners 5_eco
+report_timing_summary eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators

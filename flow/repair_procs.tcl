@@ -1,0 +1,316 @@
+# Edits that the repair stage makes on the routed block before timing repair.
+# Each one finds its objects by query and does nothing where there is nothing
+# to mend, so that a block whose earlier stages already avoid the fault passes
+# through unchanged.
+
+# Rows and supply rails at the SRAM edges
+# An SRAM whose lower or upper edge lies on a row boundary has the followpin
+# rail of the row beside it, and the Metal1 rails of the cells in that row,
+# reaching 0.22 um into its outline, where they meet the SRAM's own Metal1.
+# That row loses the piece beside the SRAM (widened by the row cut halo), and
+# the rail loses the same piece. The cells that stood there are returned, for
+# the legalizer to move.
+proc clear_sram_edge_rows {halo_x reach} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set hx [expr {round($halo_x * $dbu)}]
+    set near [expr {round($reach * $dbu)}]
+    set displaced {}
+    set rows_cut 0
+    set rails_cut 0
+    foreach sram [$block getInsts] {
+        if {[[$sram getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set box [$sram getBBox]
+        set x0 [expr {[$box xMin] - $hx}]
+        set x1 [expr {[$box xMax] + $hx}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            if {[$r xMax] <= $x0 || [$r xMin] >= $x1} {
+                continue
+            }
+            set below [expr {[$r yMax] <= $y0 && [$r yMax] > $y0 - $near}]
+            set above [expr {[$r yMin] >= $y1 && [$r yMin] < $y1 + $near}]
+            if {!$below && !$above} {
+                continue
+            }
+            # Cells in the piece that goes
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getType] eq "BLOCK" || [$inst getPlacementStatus] eq "NONE"} {
+                    continue
+                }
+                set b [$inst getBBox]
+                if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMin] < [$r yMax] && [$b yMax] > [$r yMin]} {
+                    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+                        $inst setPlacementStatus PLACED
+                    }
+                    lappend displaced [$inst getName]
+                }
+            }
+            # The row, in up to two pieces
+            set site [$row getSite]
+            set origin [$row getOrigin]
+            set ox [lindex $origin 0]
+            set oy [lindex $origin 1]
+            set step [$row getSpacing]
+            set orient [$row getOrient]
+            set dir [$row getDirection]
+            set name [$row getName]
+            set left [expr {($x0 - $ox) / $step}]
+            set start [expr {$ox + (($x1 - $ox + $step - 1) / $step) * $step}]
+            set right [expr {([$r xMax] - $start) / $step}]
+            odb::dbRow_destroy $row
+            if {$left > 0} {
+                odb::dbRow_create $block ${name}_a $site $ox $oy $orient $dir $left $step
+            }
+            if {$right > 0} {
+                odb::dbRow_create $block ${name}_b $site $start $oy $orient $dir $right $step
+            }
+            incr rows_cut
+        }
+        # The followpin rails on the SRAM's edges
+        foreach net {VDD VSS} {
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia] || [$sbox getWireShapeType] ne "FOLLOWPIN"} {
+                        continue
+                    }
+                    if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1} {
+                        continue
+                    }
+                    if {[$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} {
+                        continue
+                    }
+                    set layer [$sbox getTechLayer]
+                    set sx0 [$sbox xMin]
+                    set sx1 [$sbox xMax]
+                    set sy0 [$sbox yMin]
+                    set sy1 [$sbox yMax]
+                    odb::dbSBox_destroy $sbox
+                    if {$sx0 < $x0} {
+                        odb::dbSBox_create $swire $layer $sx0 $sy0 $x0 $sy1 FOLLOWPIN
+                    }
+                    if {$sx1 > $x1} {
+                        odb::dbSBox_create $swire $layer $x1 $sy0 $sx1 $sy1 FOLLOWPIN
+                    }
+                    incr rails_cut
+                }
+            }
+        }
+    }
+    set displaced [lsort -unique $displaced]
+    puts "repair: $rows_cut rows and $rails_cut rails cut back at SRAM edges, [llength $displaced] cells to move"
+    return $displaced
+}
+
+# A buffer at each port
+# Sign-off asks for a buffer between each switching port and the logic. A port
+# whose net meets anything but buffers gets one, placed at the port.
+proc buffer_port_nets {cell_name} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set master [[ord::get_db] findMaster $cell_name]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set load [[$iterm getInst] getMaster]
+            if {[$load getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            if {![string match sg13g2_buf_* [$load getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$bterm getIoType] eq "INPUT"} {
+            # The buffer takes the port's loads onto a net of its own
+            insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
+                -location [list $x $y] -buffer_name port_buffer_$added -net_name port_net_$added
+        } else {
+            # The port keeps its net, now driven by the buffer alone; the
+            # driver and any other loads move to a new net at the buffer input
+            set inner [odb::dbNet_create $block port_net_$added]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            set buffer [odb::dbInst_create $block $master port_buffer_$added]
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+        }
+        incr added
+    }
+    puts "repair: $added port buffers"
+    return $added
+}
+
+# Clock nets over the fanout limit
+# The tree builder can leave a root buffer driving all 32 of its leaf buffers.
+# The loads are split by halving the longer side of their box until each group
+# holds at most the limit, and each group gets a buffer of the driver's cell at
+# its centre.
+proc split_groups {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach p $pins {
+        lappend xs [lindex $p 1]
+        lappend ys [lindex $p 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $index $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_centre {group} {
+    set sx 0.0
+    set sy 0.0
+    foreach p $group {
+        set sx [expr {$sx + [lindex $p 1]}]
+        set sy [expr {$sy + [lindex $p 2]}]
+    }
+    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
+
+proc iterm_point {iterm} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            lappend loads [concat [list "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"] [iterm_point $iterm]]
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+        set groups [split_groups $loads $limit]
+        puts "repair: [$net getName] drives [llength $loads] loads, split into [llength $groups] groups"
+        foreach group $groups {
+            set pins {}
+            foreach p $group {
+                lappend pins [get_pins [lindex $p 0]]
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [group_centre $group] \
+                -buffer_name clock_split_$added -net_name clock_split_net_$added
+            set new [$block findNet clock_split_net_$added]
+            if {$new ne "NULL"} {
+                $new setSigType CLOCK
+            }
+            incr added
+        }
+    }
+    puts "repair: $added clock buffers for fanout"
+    return $added
+}
+
+# Clock-pin slew at the registers
+# A leaf buffer that stands far from its registers gives their clock pins a
+# slow edge. Each leaf net with a register clock pin over the limit (at the
+# slow corner) gets a buffer beside each group of its registers, the groups
+# being at most the given span across.
+proc cluster_points {points span} {
+    set groups {}
+    foreach p [lsort -real -index 1 $points] {
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            set lead [lindex $groups $i 0]
+            if {abs([lindex $p 1] - [lindex $lead 1]) + abs([lindex $p 2] - [lindex $lead 2]) <= $span} {
+                lset groups $i [concat [lindex $groups $i] [list $p]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $p]
+        }
+    }
+    return $groups
+}
+
+proc repair_clock_leaves {max_slew span cell_name} {
+    set block [ord::get_db_block]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set nets {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $max_slew} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            dict set nets [$net getName] $net
+        }
+    }
+    set added 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            lappend loads [concat [list "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"] [iterm_point $iterm]]
+        }
+        set groups [cluster_points $loads $span]
+        puts "repair: clock net $name, [llength $loads] loads in [llength $groups] groups"
+        foreach group $groups {
+            set pins {}
+            foreach p $group {
+                lappend pins [get_pins [lindex $p 0]]
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [group_centre $group] \
+                -buffer_name clock_leaf_$added -net_name clock_leaf_net_$added
+            set new [$block findNet clock_leaf_net_$added]
+            if {$new ne "NULL"} {
+                $new setSigType CLOCK
+            }
+            incr added
+        }
+    }
+    puts "repair: $added clock buffers beside registers"
+    return $added
+}

@@ -1,0 +1,126 @@
+# Sign-off of the extended-temperature revision (specification, section ECO):
+# the block's limits, the ECO's constraints, and the frozen block's final
+# database as the start of the [frozen] comparison. eco/eco.tcl makes this revision from that database.
+include = "signoff/haarlem_dfe.limits.toml"
+name = "haarlem_dfe_eco-$variant"
+design = "design.json"
+
+[vars]
+variant = "eco"
+base = "base"
+
+[files]
+synth = "build/haarlem_dfe/$base/1_synth.v"
+odb = "build/haarlem_dfe/$variant/6_final.odb"
+gds = "build/haarlem_dfe/$variant/6_final.gds"
+
+# The clock tree, the SRAM placement and the pins stay as the frozen block has
+# them, and only sizes and buffers may differ in the logic. Cells may move (up
+# to 2% of them, a goal below), so placement is not kept whole.
+[frozen]
+start = "build/haarlem_dfe/$base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO of the extended-temperature revision adds and resizes cells on the frozen block's routed database"
+
+# The ECO's own targets, 60 ps of hold uncertainty and a 0.8 ns transition
+# limit, are set by its constraints (constraints/haarlem_dfe_eco.sdc), which the
+# timing checks read; the limits file is the block's.
+
+# At most 1,200 added cells (specification, section ECO)
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+# functional mode, and scan shift with both clocks at 25 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/haarlem_dfe_eco.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/haarlem_dfe_eco.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Ports that the functional limits leave out: clocks, resets and scan take the
+# same driver and load as the streams
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+# Clock-domain crossings (specification, section Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request"]
+reason = "four-phase handshake between clk_reg and clk_core, each direction through a two-stage sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_held"]
+to = ["u_cdc.request_data"]
+reason = "request data are held in the clk_reg domain while the request is up and captured on clk_core through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.reply_data"]
+to = ["u_reg_file.reg_rdata"]
+reason = "reply data are held in the clk_core domain while the acknowledge is up and read on clk_reg only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset asserts asynchronously and is released through the two-stage reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "register-port reset asserts asynchronously and is released through the two-stage reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the far side of the handshake, through a two-stage reset_sync in that side's domain"
+
+# Registers that synthesis moves in the gain unit's reciprocal step: the netlist
+# holds three bits of shift_i as registers beside lead, and no seed[15], because
+# every reciprocal table entry has its top bit set and seed has no reset. What
+# these registers feed is compared over the random runs.
+[[retimed]]
+registers = ["u_gain.lead", "u_gain.seed"]
+reason = "Yosys moves the leading-one register across the shift-amount subtraction and ties the reciprocal seed's top bit, which every table entry sets, to a constant"
