@@ -31,6 +31,7 @@ SDC_FILE        = constraints/haarlem_dfe.sdc
 FLOW_MODE      ?= flow
 
 # Synthesis
+SYNTH_FLATTEN_HELPERS ?= 0
 ABC_SCRIPT     ?= flow/abc.script
 ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6
@@ -57,6 +58,7 @@ PIN_CHANNEL_DENSITY = 60
 MACRO_GAP        = 40
 BANK_CHANNEL     = 60
 NOTCH_CLEARANCE  = 58
+ROW_CUT_HALO_Y  ?= 0.0
 
 # Power grid
 STRAP_WIDTH      = 4.4

@@ -31,7 +31,17 @@ foreach module [tee -q -s result.string select -list-mod =*] {
         setattr -mod -set keep_hierarchy 1 $module
     }
 }
-synth -booth -top [dict get $config top] -run :fine
+# SYNTH_FLATTEN_HELPERS=1: helper modules (multipliers, clock-gate wrappers) go
+# into their unit before the coarse optimisation, so that the operand registers
+# that two multipliers of a lane share are merged as the RTL reading merges
+# them, and the leading-one register of the gain unit is plain data rather
+# than a recoded state machine.
+if {$::env(SYNTH_FLATTEN_HELPERS)} {
+    setattr -set fsm_encoding {"none"} {rls_gain$*/w:lead}
+    synth -booth -flatten -top [dict get $config top] -run :fine
+} else {
+    synth -booth -top [dict get $config top] -run :fine
+}
 synth -top [dict get $config top] -run fine: -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt -purge
