@@ -113,10 +113,24 @@ What the misses come from
   cells had been resized (DRT-1010); the script now also rips up those
   nets, and has not been run since.
 
-LVS found four wires that touch the inner Metal1 of the 256x48 history-bank
-SRAMs at their edge, one of them where the routing check has its marker;
-the abstract's obstruction does not keep the router off that metal there.
+LVS found four faults at the lower edge of the 256x48 history-bank SRAMs,
+one per SRAM. Read from the GDS afterwards: these four SRAMs stand with their
+lower edge on a row boundary, and ``cut_rows`` in the floorplan has no
+vertical halo, so the row below keeps its full width. Its Metal1 rail (0.44 um
+wide, centred on the boundary) and the rails of the cells in it reach 0.22 um
+into the SRAM, whose own Metal1 runs along its lower edge from 1.45 um in.
 
-Not done: the DRC verdict, the project's own checks on the routed
+DRC, added later from a second run of the ``drc`` check on the same GDS
+(``--only drc``, 6,089 s, output folder ``build/signoff/r10_drc2``): 3 of 10
+rule items pass. The failing rules are NW.b1 (2), NW.d (1,278), pSD.c (217),
+pSD.d (216), pSD.f (216) and pSD.g (201), all along the lower edges of the
+256x48 SRAMs, where the same row's cells meet the SRAM's own wells and
+implants, and TV1.b (6 TopVia1 spacing markers) at (2410.41, 106.09) um, the
+west edge of the profile SRAM, which is not yet explained. Density was not
+checked. The row fault needs a new floorplan: ``ROW_CUT_HALO_Y`` cuts such
+rows, and cutting them on the routed block instead moved 810 cells into the
+pin channels and overflowed global routing (run r11, first try).
+
+Not done: the project's own checks on the routed
 netlist (scan shift, clock report, hold share), the views' check against
 the top level.
