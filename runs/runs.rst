@@ -21,8 +21,15 @@ r08a  clock tree            -0.726    -5.643     +0.034   n/a        n/a    2.02
 r08b  global route (failed) -1.284    -115.1     -0.191   1 edge     n/a    2.02    r08_clock_tree_global_route.rst
 r09   GDS (r05 placement)   -3.508    -887.6     -0.738   0          0      1.85    r09_backend_trial.rst
 r10   GDS, sign-off run     -0.155    -1.775     -0.220   0          1      1.99    r10_first_routed_signoff.rst
+r11a  repair (DRT-1010)     n/a       n/a        n/a      n/a        n/a    n/a     r11_r12_repair_stage_and_next_run.rst
+r11   GDS, repair stage     -0.390    -99.67     -0.213   0          2      n/a     r11_r12_repair_stage_and_next_run.rst
+eco   ECO trial on r10      n/a       n/a        n/a      n/a        1171+  n/a     r11_r12_repair_stage_and_next_run.rst
+r12   global route          -0.871    -244.6     -0.422   0          n/a    n/a     r11_r12_repair_stage_and_next_run.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
 gives sign-off's figures: setup at the slow corner, hold at its worst corner
-(fast), DRC as the routing check's markers.
+(fast), DRC as the routing check's markers. The r11 row gives the repair
+stage's own extraction; the ECO trial's DRC is the router's count when it
+was stopped, not converging; r12 reached global route while this was
+written.
