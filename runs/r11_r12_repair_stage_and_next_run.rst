@@ -65,6 +65,21 @@ ns against 0.60) remain. The repair has to estimate the nets it makes and
 changes, for instance from global routing, or be run again on the new
 extraction.
 
+Sign-off on r11 (``signoff run -D variant=r11``, groups timing and layout
+and the lvs check, each with its own output folder):
+
+- slack: setup -0.208 ns on 14 endpoints (r10: -0.155 ns on 36); hold
+  -0.082 ns at the fast corner on one endpoint, ``smp_data[63]`` to an
+  ingress register (r10: -0.220 ns on 94); recovery -0.791 ns on 255
+  endpoints, new: the core reset runs through ``fanout65195``;
+- clocks: pass; clock-pin slew 117 ps at typical (r10: 293 ps), register
+  spread 0.949 ns, port skew 0.453 ns, latency 3.96 ns;
+- electrical: fanout and port buffers pass; 22 slow-corner slew misses up to
+  1.73 ns (the ``fanout65195`` net), SRAM output loads up to 82 fF on 9 pins,
+  bank 2 address slews up to 0.537 ns at typical against 0.476 ns;
+- sdc, constrained, exceptions, corners, parasitics, placement, grid, macros,
+  antenna and power pass.
+
 ECO trial on r10
 ----------------
 
