@@ -77,6 +77,9 @@ and the lvs check, each with its own output folder):
 - electrical: fanout and port buffers pass; 22 slow-corner slew misses up to
   1.73 ns (the ``fanout65195`` net), SRAM output loads up to 82 fF on 9 pins,
   bank 2 address slews up to 0.537 ns at typical against 0.476 ns;
+- routing: the one Metal2 marker of r10 (``delaynet_83_clk_core`` at bank 3);
+- ir: 1.19% on VDD (at a diode in the row under bank 2, whose rail the repair
+  cut) and 0.33% on VSS; power 120.3 mW; utilization 50.9%;
 - sdc, constrained, exceptions, corners, parasitics, placement, grid, macros,
   antenna and power pass.
 
