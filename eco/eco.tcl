@@ -4,6 +4,7 @@
 # SRAMs and the pins stay as they are; cells are only added or resized, and only
 # new and resized cells are placed. Setup is repaired where the new cells cost it.
 source flow/setup.tcl
+source flow/repair_procs.tcl
 set start $::env(ECO_START)
 read_db $start/6_final.odb
 set ::clock_tree_built 1
@@ -16,56 +17,6 @@ foreach corner {slow fast} {
 puts "eco: start"
 report_timing_summary eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# SRAM pins on long nets
-# An SRAM input far from its driver sees a slow edge (the Liberty limit is
-# 0.6 ns at the slow corner), and an SRAM output on a long net a load over its
-# 64 fF limit. Such an input gets a buffer beside the pin that drives it alone,
-# and such an output a buffer beside the pin that drives the rest of the net.
-proc buffer_sram_pins {max_slew max_span cell_name} {
-    set cell [lindex [get_lib_cells */$cell_name] 0]
-    set dbu [[ord::get_db] getDbuPerMicron]
-    set added 0
-    foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
-        foreach pin [get_pins -of_objects $sram] {
-            if {[string match *_CLK [get_name $pin]]} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            if {[get_property $pin direction] eq "input"} {
-                set slew [get_property $pin slew_max]
-                if {$slew eq "" || $slew <= $max_slew} {
-                    continue
-                }
-                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
-                    -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
-            } else {
-                set span 0.0
-                foreach other [$net getITerms] {
-                    set b [[$other getInst] getBBox]
-                    set d [expr {(abs(([$b xMin] + [$b xMax]) / 2.0 / $dbu - $x)
-                                  + abs(([$b yMin] + [$b yMax]) / 2.0 / $dbu - $y))}]
-                    set span [expr {max($span, $d)}]
-                }
-                if {$span <= $max_span} {
-                    continue
-                }
-                insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
-                    -location [list $x $y] -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
-            }
-            incr added
-        }
-    }
-    puts "eco: $added buffers at SRAM pins"
-    return $added
-}
 
 # Connections and cells before the ECO
 proc net_pins {} {
@@ -152,7 +103,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas -report_file $build/5_eco_antennas.rpt] == 0} {
         break
@@ -162,7 +113,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 }
 set antenna_violations [check_antennas -report_file $build/5_eco_antennas.rpt]
 check_placement -verbose

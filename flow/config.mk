@@ -7,7 +7,7 @@ BUILD_DIR      ?= build/$(DESIGN_NAME)/$(VARIANT)
 RLS_LANES      ?= 2
 # Thread counts are pinned, because placement and routing results depend on them
 THREADS        ?= 8
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 12
 OPENROAD       ?= openroad
 YOSYS          ?= yosys
 
@@ -31,7 +31,7 @@ SDC_FILE        = constraints/haarlem_dfe.sdc
 FLOW_MODE      ?= flow
 
 # Synthesis
-SYNTH_FLATTEN_HELPERS ?= 0
+SYNTH_FLATTEN_HELPERS ?= 1
 ABC_SCRIPT     ?= flow/abc.script
 ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6
@@ -58,7 +58,7 @@ PIN_CHANNEL_DENSITY = 60
 MACRO_GAP        = 40
 BANK_CHANNEL     = 60
 NOTCH_CLEARANCE  = 58
-ROW_CUT_HALO_Y  ?= 0.0
+ROW_CUT_HALO_Y  ?= 1.0
 
 # Power grid
 STRAP_WIDTH      = 4.4
@@ -103,6 +103,9 @@ ROUTE_ADJUST_UPPER = 0.0
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
 ANTENNA_ROUNDS     = 3
+# Detailed routing stops after this many iterations: on r10 the last one or two
+# markers kept the router busy for most of its time
+DRT_END_ITER       = 30
 # Repair on the routed database (flow/repair.tcl, flow/repair_procs.tcl): 1 runs
 # it before the final views.
 ROUTE_REPAIR      ?= 1
@@ -124,6 +127,11 @@ CLOCK_LEAF_CELL   = sg13g2_buf_8
 # Margins for slew and capacitance repair after routing, in percent
 SLEW_MARGIN       = 10
 CAP_MARGIN        = 10
+
+# SRAM inputs over this slew (ns, slow corner) and SRAM outputs whose net
+# spans more than this (um) get a buffer beside the pin after the clock tree
+SRAM_PIN_SLEW     = 0.45
+SRAM_OUTPUT_SPAN  = 150
 
 # ECO revision (eco/eco.tcl): hold margin over the ECO constraints' 60 ps of
 # uncertainty, and slew margin under their 0.8 ns limit, in percent

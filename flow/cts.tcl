@@ -1,5 +1,6 @@
 # Clock tree: clk_core and clk_reg, then timing repair at both corners
 source flow/setup.tcl
+source flow/repair_procs.tcl
 load_stage 3_place $::env(FLOW_MODE)
 estimate_parasitics -placement
 
@@ -133,6 +134,21 @@ if {$::env(CLOCK_STRUCTURE) ne "trunk"} {
 }
 estimate_parasitics -placement
 
+# Edits ahead of timing repair (flow/repair_procs.tcl)
+# A buffer at each switching port, clock nets over the fanout limit split,
+# buffers beside registers whose clock pins see a slow edge, and buffers at
+# SRAM pins on long nets. On r10 these faults were found only at sign-off, and
+# mending them on the routed block (r11) cost a second detailed route; here
+# timing repair and routing see them from the start. Each edit does nothing
+# where there is nothing to mend.
+buffer_port_nets $::env(PORT_BUFFER_CELL)
+split_clock_fanout $::env(MAX_FANOUT)
+estimate_parasitics -placement
+repair_clock_leaves $::env(CLOCK_PIN_SLEW) $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL)
+estimate_parasitics -placement
+buffer_sram_pins $::env(SRAM_PIN_SLEW) $::env(SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
+estimate_parasitics -placement
+
 puts "cts: clock tree before repair"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
@@ -166,6 +182,7 @@ if {$::env(REPAIR_SETUP)} {
 # 1 ns of hold at the slow corner, which takes one delay cell or ten buffers, so
 # the delay cells are let in for hold repair alone.
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_sram_hold $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Legalization

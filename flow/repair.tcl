@@ -68,9 +68,13 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_sram_hold $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Setup is mended by cell sizing alone: a new buffer makes a net that the
+# extraction never saw, which the timer then reads with a wire-load estimate,
+# and on r11 that hid 0.4 ns of setup and a 1.7 ns slew. A resized cell keeps
+# its nets and their extracted parasitics.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-    remove_buffer_chains
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 } else {
     puts "WARNING repair: setup repair skipped (REPAIR_SETUP=0)"
 }
@@ -117,7 +121,7 @@ puts "repair: $changed nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_repair_congestion.rpt
 filler_placement [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 global_connect
-detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 
 # Antennas, as at the end of the route stage
 set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
@@ -130,7 +134,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1
+    detailed_route -output_drc $build/5_repair_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 }
 set antenna_violations [check_antennas -report_file $build/5_repair_antennas.rpt]
 check_placement -verbose

@@ -1,7 +1,7 @@
-# Edits that the repair stage makes on the routed block before timing repair.
-# Each one finds its objects by query and does nothing where there is nothing
-# to mend, so that a block whose earlier stages already avoid the fault passes
-# through unchanged.
+# Edits ahead of timing repair, made after the clock tree (flow/cts.tcl) and
+# again on the routed block (flow/repair.tcl, eco/eco.tcl). Each one finds its
+# objects by query and does nothing where there is nothing to mend, so that a
+# block whose earlier stages already avoid the fault passes through unchanged.
 
 # Rows and supply rails at the SRAM edges
 # An SRAM whose lower or upper edge lies on a row boundary has the followpin
@@ -27,6 +27,7 @@ proc clear_sram_edge_rows {halo_x reach} {
         set x1 [expr {[$box xMax] + $hx}]
         set y0 [$box yMin]
         set y1 [$box yMax]
+        set sram_rows 0
         foreach row [$block getRows] {
             set r [$row getBBox]
             if {[$r xMax] <= $x0 || [$r xMin] >= $x1} {
@@ -70,8 +71,14 @@ proc clear_sram_edge_rows {halo_x reach} {
                 odb::dbRow_create $block ${name}_b $site $start $oy $orient $dir $right $step
             }
             incr rows_cut
+            incr sram_rows
         }
-        # The followpin rails on the SRAM's edges
+        # The followpin rails on the SRAM's edges, only where a row was cut
+        # beside this SRAM: a rail without its row would leave that row's
+        # cells fed from one side alone (run r11)
+        if {$sram_rows == 0} {
+            continue
+        }
         foreach net {VDD VSS} {
             foreach swire [[$block findNet $net] getSWires] {
                 foreach sbox [$swire getWires] {
@@ -312,5 +319,55 @@ proc repair_clock_leaves {max_slew span cell_name} {
         }
     }
     puts "repair: $added clock buffers beside registers"
+    return $added
+}
+
+# SRAM pins on long nets
+# An SRAM input far from its driver sees a slow edge (the Liberty limit is
+# 0.6 ns at the slow corner), and an SRAM output on a long net a load over its
+# 64 fF limit. Such an input gets a buffer beside the pin that drives it alone,
+# and such an output a buffer beside the pin that drives the rest of the net.
+proc buffer_sram_pins {max_slew max_span cell_name} {
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set added 0
+    foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $sram] {
+            if {[string match *_CLK [get_name $pin]]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[get_property $pin direction] eq "input"} {
+                set slew [get_property $pin slew_max]
+                if {$slew eq "" || $slew <= $max_slew} {
+                    continue
+                }
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
+            } else {
+                set span 0.0
+                foreach other [$net getITerms] {
+                    set b [[$other getInst] getBBox]
+                    set d [expr {(abs(([$b xMin] + [$b xMax]) / 2.0 / $dbu - $x)
+                                  + abs(([$b yMin] + [$b yMax]) / 2.0 / $dbu - $y))}]
+                    set span [expr {max($span, $d)}]
+                }
+                if {$span <= $max_span} {
+                    continue
+                }
+                insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
+                    -location [list $x $y] -buffer_name sram_pin_buffer_$added -net_name sram_pin_net_$added
+            }
+            incr added
+        }
+    }
+    puts "repair: $added buffers at SRAM pins"
     return $added
 }

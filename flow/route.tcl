@@ -133,7 +133,7 @@ check_placement -verbose
 
 # Detailed route
 # The routed database is written at once, so that a later step can be redone from it.
-detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_route_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 write_db $build/5_route_detailed.odb
 
 # Antennas from the detailed routes
@@ -149,7 +149,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build/5_route_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 }
 set antenna_violations [check_antennas -report_file $build/5_route_antennas.rpt]
 
