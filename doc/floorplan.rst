@@ -176,38 +176,56 @@ The latest placement holds 12,410 scan flip-flops. The sixteen clk_core chains
 hold 758 or 759 each and chain 16 holds 272, all under the limit of 800.
 Eleven core chains would have held over 1,000 each.
 
+Edits after the clock tree
+--------------------------
+
+``flow/cts.tcl`` makes these edits once the tree is built and the constraints
+are read again, ahead of its timing repair, with placement parasitics. They
+are in ``flow/repair_procs.tcl``, find their objects by query and do nothing
+where nothing is wrong. Up to r11 they were made on the routed block, which
+cost a second detailed route and were judged there with stale parasitics:
+
+- A buffer at every switching port whose net meets anything but buffers:
+  inputs drive the logic through it, outputs take it between their driver and
+  the pin.
+- Clock nets over the fanout limit of 8 (the tree builder left three root
+  buffers driving 32 leaf buffers on r10) are split into groups of at most 8 by
+  halving their box, each group behind a buffer of the driver's cell.
+- Leaf clock nets with a register clock pin over 0.15 ns of slew at the slow
+  corner (sign-off's limit is 150 ps at typical, about 0.8 of the slow figure)
+  get a buffer beside each group of their registers within 60 um.
+- SRAM inputs over 0.45 ns of slew at the slow corner get a buffer beside the
+  pin, and SRAM outputs whose net spans more than 150 um a buffer beside the
+  pin that drives the rest of the net (the outputs' Liberty limit is 64 fF).
+- Hold repair puts delay cells at the SRAM inputs first, beside the pin.
+
+Rows at SRAM edges
+------------------
+
+The four 256x48 SRAMs stand with their lower edge on a row boundary. A row
+below then puts its Metal1 rail, and the rails of the cells in it, 0.22 um
+inside the SRAM, where the SRAM has Metal1 all along its lower edge from
+1.45 um in (sign-off's LVS check reports it as a wire that touches the SRAM's
+inner Metal1, and the DRC check NWell and implant markers along that edge, on
+r10). The floorplan's row cut has a vertical halo of ``ROW_CUT_HALO_Y``
+(1.0 um) since r12, which removes that row's piece beside the SRAM.
+
 Repair after routing
 --------------------
 
 ``flow/repair.tcl`` works on the routed database with parasitics that
 ``flow/extract.tcl`` extracts from it in a session of its own (extraction
 rewrites the wires of the database it runs on, and the detailed router then
-refuses them with DRT-1010). Its edits, in ``flow/repair_procs.tcl``, find their
-objects by query and do nothing where nothing is wrong:
-
-- Rows at SRAM edges. The four 256x48 SRAMs stand with their lower edge on a
-  row boundary. The row below then puts its Metal1 rail, and the rails of the
-  cells in it, 0.22 um inside the SRAM, where the SRAM has Metal1 all along its
-  lower edge from 1.45 um in (sign-off's LVS check reports it as a wire that
-  touches the SRAM's inner Metal1). The floorplan's row cut (``cut_rows``) has
-  no vertical halo, so it keeps that row. ``clear_sram_edge_rows`` cuts such a
-  row and its followpin rail back from the SRAM's width plus 0.96 um. On the
-  routed block that moved 810 cells, most of them antenna diodes and delay
-  cells at the SRAM pins, into the pin channels, and global routing then
-  overflowed (GRT-0232, run r11, first try), so ``SRAM_EDGE_REACH`` is 0 and the
-  edit finds nothing. The fault stays open until the floorplan's row cut gets a
-  vertical halo, which needs a new run from the floorplan on.
-- A buffer at every switching port whose net meets anything but buffers:
-  inputs drive the logic through it, outputs take it between their driver and
-  the pin.
-- Clock nets over the fanout limit of 8 (the tree builder left three root
-  buffers driving 32 leaf buffers) are split into groups of at most 8 by
-  halving their box, each group behind a buffer of the driver's cell.
-- Leaf clock nets with a register clock pin over 0.15 ns of slew at the slow
-  corner (sign-off's limit is 150 ps at typical, about 0.8 of the slow figure)
-  get a buffer beside each group of their registers within 60 um.
-- Slew and capacitance repair, hold repair (delay cells at the SRAM inputs
-  first), slew again, setup, and hold again.
+refuses them with DRT-1010). It repeats the edits above where the routed
+block still needs them, then slew and capacitance repair, hold repair, and
+setup repair by cell sizing alone: a new buffer makes a net that the
+extraction never saw, which the timer reads with a wire-load estimate (on r11
+that hid 0.4 ns of setup and a 1.7 ns slew), while a resized cell keeps its
+extracted nets. ``clear_sram_edge_rows`` would cut rows within
+``SRAM_EDGE_REACH`` (0) of an SRAM edge, with their followpin rails; on the
+routed r11 a reach of 0.4 um moved 810 cells into the pin channels and
+global routing overflowed (GRT-0232), and a rail was cut without its row
+(fixed since: a rail goes only with its row).
 
 Only new, resized and displaced cells are legalized; every other cell is
 locked. A net whose pins, places or cells changed loses its wires and is routed

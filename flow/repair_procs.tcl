@@ -122,7 +122,20 @@ proc buffer_port_nets {cell_name} {
     set cell [lindex [get_lib_cells */$cell_name] 0]
     set master [[ord::get_db] findMaster $cell_name]
     set added 0
+    # Inputs first: insert_buffer stops (EST-0104) once odb edits of the
+    # output ports have left nets unestimated
+    set bterms {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend bterms $bterm
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            lappend bterms $bterm
+        }
+    }
+    foreach bterm $bterms {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
