@@ -10,10 +10,15 @@ read_db $start/6_final.odb
 set ::clock_tree_built 1
 prepare_design $::env(FLOW_MODE)
 set block [ord::get_db_block]
-# The frozen block's own extraction of this database
-foreach corner {slow fast} {
-    read_spef -corner $corner $start/6_final_$corner.spef
+# The frozen block's own extraction of this database, read over a placement
+# estimate that serves the nets which the ECO makes or changes
+proc read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::start/6_final_$corner.spef
+    }
 }
+read_parasitics
 puts "eco: start"
 report_timing_summary eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -49,13 +54,19 @@ pin_access
 global_route -congestion_iterations 100
 global_route -start_incremental
 
+# Read again, because the filler removal and the routing above leave nets
+# that the estimate marks stale, and insert_buffer then stops (EST-0104)
+read_parasitics
+
 # Transition first, then hold with the new uncertainty, then setup
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) $::env(ECO_SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+# Setup by sizing alone, so that the extracted parasitics of the nets stay true
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_timing_summary eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators

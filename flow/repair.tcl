@@ -7,10 +7,18 @@ load_stage 5_route $::env(FLOW_MODE)
 set block [ord::get_db_block]
 
 # The parasitics come from flow/extract.tcl, run on the same database in a
-# session of its own, because extraction rewrites the wires it reads.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_repair_before_$corner.spef
+# session of its own, because extraction rewrites the wires it reads. They are
+# read over a placement estimate, so that a net which the repair makes or
+# changes is estimated from its pins again. Without the estimate such a net
+# had no parasitics at all, and on r11 and on the first repair of r13 a fanout
+# buffer sized for that empty net then drove 0.21 pF with a 1.3 ns slew.
+proc read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/5_repair_before_$corner.spef
+    }
 }
+read_parasitics
 report_timing_summary repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -49,6 +57,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 pin_access
 global_route -congestion_iterations 100
 global_route -start_incremental
+
+# The filler removal and the routing above leave nets that the estimate marks
+# stale, and insert_buffer then stops (EST-0104), so the parasitics are read
+# again
+read_parasitics
 
 # Layout and electrical faults (flow/repair_procs.tcl)
 # The rows along an SRAM edge go before anything is placed again; the cells

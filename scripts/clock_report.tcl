@@ -64,13 +64,23 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
-set spef [file rootname $database].spef
-if {[file exists $spef]} {
-    read_spef $spef
+# The final stage writes one SPEF a corner beside the database
+set spefs {}
+foreach corner $corners {
+    lappend spefs $corner [file rootname $database]_$corner.spef
+}
+set found 0
+foreach {corner spef} $spefs {
+    incr found [file exists $spef]
+}
+if {$found == [llength $corners]} {
+    foreach {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
     set estimated 0
-    set parasitics "parasitics from [file tail $spef]"
+    set parasitics "parasitics from [join [lmap {corner spef} $spefs {file tail $spef}] { and }]"
 } elseif {$routed} {
-    fail "$database is routed, but its extracted parasitics $spef are missing"
+    fail "$database is routed, but its extracted parasitics [join [dict values $spefs] { and }] are missing"
 } else {
     estimate_parasitics -placement
     set estimated 1
