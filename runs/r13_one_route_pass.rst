@@ -82,3 +82,105 @@ by 0.154 ns. Setup is also repaired by sizing alone after routing, since a
 resized cell keeps its extracted nets. The estimate needs to be made again
 after the filler removal and the global route that the repair starts with,
 or insert_buffer stops with EST-0104 (second try).
+
+Repair after routing, second try, and the final database
+--------------------------------------------------------
+
+With the estimate under the SPEF, the repair stage added 113 port buffers
+(in front of hold cells that the route stage had put at input ports), 9 leaf
+clock buffers and 93 delay cells at SRAM inputs, and changed 967 nets. Its
+own reckoning was setup -0.004 ns and hold +0.072 ns slow, +0.060 ns fast.
+The incremental route converged (3,349 violations to none) and two antenna
+rounds ended clean. The final stage's extraction (flow mode)::
+
+    setup -0.219 ns (TNS -5.086), hold +0.081 ns slow, +0.016 ns fast
+
+The worst setup path in flow mode runs through the filter's stage 1 to
+stage 2 logic, 6.8 ns of cells, with the capture clock 0.456 ns earlier
+than the launch clock.
+
+Sign-off of r13
+---------------
+
+``signoff run signoff/haarlem_dfe.toml -j 4 --record`` on the final database
+and GDS, every check, both modes, at the slow, typical and fast corners
+(``build/signoff/haarlem_dfe``, about 72 minutes). 23 checks pass, among them
+bench, gatesim, coverage (98.9% lines, 98.2% branches), mutants, equiv,
+crossings, lvs (12 of 12), clocks (clock-pin slew 104 ps, port skew 0.477 ns
+against 0.5), ir (0.12% VDD, 0.18% VSS), power (116.5 mW) and antenna. The
+misses::
+
+    OPEN  slack  setup/func/slow_1p08V_125C: -0.38347 ns, smp_valid to u_ingress.u_odd_gate.u_cell/GATE;
+                 9 of 24904 endpoints miss, by 0.8353 ns in all
+    OPEN  rtl    registers: 1456 of 12318 registers' next states differ from the RTL:
+                 g_bank[1].u_bank.read_pending, g_bank[2].u_bank.read_pending, ...
+                 macros: 35 of 1642 macro inputs differ from the RTL
+    OPEN  drc    rule/NW.b1: 4 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net)
+                 is 1.8 um' at (1227.00, 1633.04), (2203.80, 793.88), (2203.80, 612.44) and 1 more
+    OPEN  goals  bench_cycles_per_symbol: 205.72 (at most 144)
+
+Hold passes at both corners in both modes (worst +0.062 ns), and so do
+recovery and removal. The electrical and routing checks passed every item
+and failed only on their pending rows from r11, which were then removed and
+the two checks run again (``--only electrical,routing``).
+
+The setup miss is the path that the first repair broke, now through a buf_1
+(``place52766``, 153 fF, 0.96 ns slew) and a buf_2 of the repair
+(``fanout68029``, 208 fF). The repair estimated both nets from placement at
+about 0.8 of their extracted capacitance, so its own reckoning of -0.004 ns
+was 0.38 ns short. The ``rtl`` miss is new with the flattened synthesis: the
+three history banks' ``read_pending`` and ``hist_rd_valid`` registers are
+merged in the netlist (266 RTL registers without a partner), and the check's
+random runs start the RTL copies from other values. The NW.b1 markers sit
+at the lower-left corner of each 256x48 SRAM, 0.36 um west of it: the row
+cut's horizontal halo is 0.96 um, and the rule wants 1.8 um of PWell
+between NWells of different nets. The r10 well, implant and TopVia1
+markers (about 2,100) are gone.
+
+Own checks (``make signoff-scripts``): four-state, floorplan (on the placed
+database), the scan shift simulation through all 17 chains (13,345 bits,
+no mismatch) and the hold-buffer share (3.38% of the cell area, 4,067
+cells) pass. The clock report fails: clk_core's register arrivals spread
+0.894 ns at the slow corner against the plan's 0.150 ns. The floorplan
+check run by hand on the final database finds the SRAM pin channels 85 to
+95% full, and its chain trace stops at hold buffers inside the chains; it
+is meant for the placed database.
+
+ECO revision on r13: eco1 and eco2
+----------------------------------
+
+``make eco`` runs ``eco/eco.tcl`` on r13's final database and its SPEFs,
+with the ECO constraints (60 ps of hold uncertainty, 0.8 ns transition), 8
+threads. At its start, in flow mode, setup read -0.219 ns and hold -0.004 ns
+at the fast corner.
+
+eco1 read the SPEF over a placement estimate, as the block's repair does. It
+added 228 buffers at SRAM pins, 124 buffers and 92 resized cells for slew,
+12 hold buffers and 19 upsized cells for setup (364 cells added, 108
+resized, 1,082 nets rerouted), and routed clean with no antenna violation
+in 34 minutes. Its extraction gave setup -0.312 ns and hold -0.022 ns fast
+(flow mode). Sign-off (``signoff run signoff/haarlem_dfe_eco.toml``)::
+
+    PASS  frozen      6 of 6 items passed
+    FAIL  electrical  slew/func/slow_1p08V_125C: 24 pins over; worst
+                      clkbuf_0_g_lane[1].u_lane.g_v[10].g_bank.u_bank_gate.clk/A 1.047 ns (at most 0.8),
+                      clkbuf_regs_1_clk_core/A 1.043 ns (at most 0.8)
+    FAIL  slack       setup/func/slow_1p08V_125C: -0.56486 ns (at least 0), smp_valid to
+                      u_ingress.u_odd_gate.u_cell/GATE; 10 of 24904 endpoints miss
+    FAIL  clocks      port_skew/func/slow_1p08V_125C/clk_core: 0.51266 ns (at most 0.5)
+
+The slew misses are on clock nets behind the clock gates: the gate
+(``sg13g2_slgcp_1``, the only size) drives a long wire to the first buffer of
+its tree, 1.05 ns at the slow corner, which the block's 1.2 ns limit allows
+and the ECO's 0.8 ns does not. The clock tree is frozen, so the ECO cannot
+mend them; the block's tree must be built with the ECO's limit in view.
+The setup path is the block's, made worse by a third buffer that the slew
+repair added, again on nets estimated at about 0.8 of their extracted
+capacitance.
+
+eco2 raises the placement estimate's wire capacitance by a quarter at the
+slow corner (and takes 0.88 of it at the fast one), from the two nets
+measured above. It added 485 cells and resized 689 (586 upsized by the
+setup repair), with 2,716 nets rerouted. Its extraction gave setup
+-0.151 ns (TNS -0.365) and hold -0.007 ns fast in flow mode, against the
+block's -0.219 ns and eco1's -0.312 ns.

@@ -25,6 +25,9 @@ r11a  repair (DRT-1010)     n/a       n/a        n/a      n/a        n/a    n/a 
 r11   GDS, repair stage     -0.390    -99.67     -0.213   0          2      n/a     r11_r12_repair_stage_and_next_run.rst
 eco   ECO trial on r10      n/a       n/a        n/a      n/a        1171+  n/a     r11_r12_repair_stage_and_next_run.rst
 r12   global route          -0.871    -244.6     -0.422   0          n/a    n/a     r11_r12_repair_stage_and_next_run.rst
+r13a  GDS, route stage only -0.065    n/a        -0.003   0          0      n/a     r13_one_route_pass.rst
+r13   GDS, sign-off run     -0.383    -0.835     +0.062   0          0      1.96    r13_one_route_pass.rst
+eco1  ECO on r13            -0.312    -3.832     -0.022   0          0      n/a     r13_one_route_pass.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
