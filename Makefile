@@ -243,7 +243,10 @@ signoff-run: $(BUILD_DIR)/6_final.gds
 signoff-scripts: $(BUILD_DIR)/6_final.odb
 	$(MAKE) -k ci-fourstate check-floorplan check-scan check-clocks check-hold-share
 
-# Own checks of the layout, each with a bad input that it must fail on
+# Own checks of the layout, each with a bad input that it must fail on. They
+# judge the database that is there and never rebuild it: with other settings
+# on the command line (thread counts among them) a prerequisite on the
+# database would start the stages again. A missing database fails the check.
 CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
 CHECK_ODB     ?= $(BUILD_DIR)/6_final.odb
 CHECK_DIR     ?= build/checks
@@ -266,7 +269,7 @@ check-scan-negative:
 	test $$? -eq 1 && grep "^SCAN FAIL: chain 5 has" $(CHECK_DIR)/scan_enable.log
 
 # openroad stops without a verdict on a Tcl error, so the recipe gives one
-check-clocks: $(CHECK_ODB)
+check-clocks:
 	mkdir -p $(CHECK_DIR)
 	CHECK_ODB=$(CHECK_ODB) $(RUN_BACKEND) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
 	status=$$?; cat $(CHECK_DIR)/clock_report.log; \
@@ -274,18 +277,18 @@ check-clocks: $(CHECK_ODB)
 	exit $$status
 
 # A delay cell ahead of one register must take the skew over the limit
-check-clocks-negative: $(CHECK_ODB)
+check-clocks-negative:
 	mkdir -p $(CHECK_DIR)
 	CHECK_ODB=$(CHECK_ODB) CLOCK_REPORT_DELAY_CELL=sg13g2_dlygate4sd3_1 $(RUN_BACKEND) scripts/clock_report.tcl \
 		> $(CHECK_DIR)/clock_report_negative.log 2>&1; \
 	test $$? -eq 1 && grep -q "^negative run: " $(CHECK_DIR)/clock_report_negative.log \
 		&& grep "^CLOCKS FAIL: clk_core skew" $(CHECK_DIR)/clock_report_negative.log
 
-check-hold-share: $(CHECK_ODB)
+check-hold-share:
 	$(OPENROAD) -exit -no_splash -python scripts/hold_share.py $(CHECK_ODB)
 
 # Twenty thousand added delay cells must take the share over the limit
-check-hold-share-negative: $(CHECK_ODB)
+check-hold-share-negative:
 	mkdir -p $(CHECK_DIR)
 	$(OPENROAD) -exit -no_splash -python scripts/hold_share.py --add-hold-buffers 20000 $(CHECK_ODB) \
 		> $(CHECK_DIR)/hold_share_negative.log; \
