@@ -184,3 +184,27 @@ measured above. It added 485 cells and resized 689 (586 upsized by the
 setup repair), with 2,716 nets rerouted. Its extraction gave setup
 -0.151 ns (TNS -0.365) and hold -0.007 ns fast in flow mode, against the
 block's -0.219 ns and eco1's -0.312 ns.
+
+eco2's sign-off (``signoff run signoff/haarlem_dfe_eco.toml -D variant=eco2
+-j 6``)::
+
+    PASS  frozen      6 of 6 items passed
+    FAIL  electrical  slew/func/slow_1p08V_125C: 14 pins over; worst
+                      clkbuf_0_g_lane[1].u_lane.g_v[10].g_bank.u_bank_gate.clk/A 1.016 ns (at most 0.8)
+    FAIL  slack       setup/func/slow_1p08V_125C: -0.40118 ns (at least 0), smp_valid to
+                      u_ingress.u_odd_gate.u_cell/GATE; 6 of 24904 endpoints miss, by 0.6374 ns in all
+    FAIL  clocks      port_skew/func/slow_1p08V_125C/clk_core: 0.50255 ns (at most 0.5)
+
+Hold passes at both corners in both modes with the ECO's 60 ps. The setup
+path is still the block's. In every run of this record the flow counts
+that input's delay from a reference arrival of 3.385 ns at the slow corner,
+and sign-off from 3.724 ns, so the flow sees about 0.34 ns of slack on input
+paths that sign-off does not. That, not the estimate, is why no repair has
+mended this path. The SDC picks the register that it counts port delays from
+(``at_mean_arrival``) when it is read, and every stage read it before its
+parasitics. On r13's final database, a test script that read the SPEFs and
+then the SDC again moved the reference to 3.721 ns and this path's slack in
+flow mode from -0.120 to -0.454 ns, as sign-off sees it. The stages now read
+the constraints again once their parasitics change (``reread_constraints``
+in ``flow/setup.tcl``). That change is committed after this run and has not
+been run through the flow yet.
