@@ -27,6 +27,7 @@ proc read_parasitics {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::start/6_final_$corner.spef
     }
+    reread_constraints
 }
 read_parasitics
 puts "eco: start"

@@ -33,8 +33,8 @@ global_connect
 # With the tree built, the constraints propagate the clocks and count the port
 # delays from the mean register arrival, so they are read again here.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_MODE)
 estimate_parasitics -placement
+read_constraints $::env(FLOW_MODE)
 
 # SRAM clocks
 # The tree builder clocks the SRAMs on a branch of their own, apart from the

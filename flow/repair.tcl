@@ -17,6 +17,7 @@ proc read_parasitics {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/5_repair_before_$corner.spef
     }
+    reread_constraints
 }
 read_parasitics
 report_timing_summary repair

@@ -83,6 +83,7 @@ global_route -congestion_report_file $build/5_route_congestion.rpt -verbose \
     -congestion_iterations 100
 
 estimate_parasitics -global_routing
+reread_constraints
 puts "route: timing at global route"
 report_tns -max -digits 3
 report_tns -min -digits 3
@@ -102,6 +103,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_design.rpt
 estimate_parasitics -global_routing
+reread_constraints
 
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
@@ -110,6 +112,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_hold.rpt
 
 estimate_parasitics -global_routing
+reread_constraints
 puts "route: timing after hold repair"
 report_tns -max -digits 3
 report_tns -min -digits 3

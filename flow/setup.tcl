@@ -180,6 +180,17 @@ proc extract_corners {prefix} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/${prefix}_$corner.spef
     }
+    reread_constraints
+}
+
+# Port budgets count from the register whose clock arrival is nearest the
+# mean (the SDC's at_mean_arrival), chosen when the constraints are read.
+# Read before the parasitics, that register's arrival was 3.385 ns against
+# sign-off's 3.724 ns on r13, so the flow saw 0.34 ns of slack on input paths
+# that sign-off does not. The constraints are read again once the
+# parasitics change.
+proc reread_constraints {} {
+    read_constraints $::env(FLOW_MODE)
 }
 
 # Timing summary at both corners
