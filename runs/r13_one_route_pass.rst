@@ -120,7 +120,23 @@ misses::
     OPEN  goals  bench_cycles_per_symbol: 205.72 (at most 144)
 
 Hold passes at both corners in both modes (worst +0.062 ns), and so do
-recovery and removal. The electrical and routing checks passed every item
+recovery and removal. The worst path of each kind in func mode, from the
+slack check's items:
+
+======= ======== ========== ====================================================================
+corner  check    slack, ns  path
+======= ======== ========== ====================================================================
+slow    setup    -0.383     smp_valid to u_ingress.u_odd_gate.u_cell/GATE
+slow    hold     +0.141     u_gain.pi_chain[403] to g_lane[1].u_lane.u_mult_ii.top_product[14]/SCD
+slow    recovery +1.951     u_core_reset.stage2 to u_correlator.delay[0]/RESET_B
+typical setup    +1.414     dec_ready to u_sequencer.dec_soft[5]/D
+fast    setup    +2.269     dec_ready to u_sequencer.dec_soft[5]/D
+fast    hold     +0.062     u_ingress.write_data[130] to u_ingress.write_data[119]/SCD
+fast    removal  +0.353     u_reg_reset.stage2 to u_reg_file.send_data[30]/RESET_B
+======= ======== ========== ====================================================================
+
+In shift mode the worst hold is the same fast-corner scan path (+0.062 ns)
+and setup has over 4 ns to spare. The electrical and routing checks passed every item
 and failed only on their pending rows from r11, which were then removed and
 the two checks run again (``--only electrical,routing``).
 
