@@ -216,6 +216,14 @@ eco2's sign-off (``signoff run signoff/haarlem_dfe_eco.toml -D variant=eco2
                       u_ingress.u_odd_gate.u_cell/GATE; 6 of 24904 endpoints miss, by 0.6374 ns in all
     FAIL  clocks      port_skew/func/slow_1p08V_125C/clk_core: 0.50255 ns (at most 0.5)
 
+The run was stopped after 23 checks (about 12 minutes) by the machine's
+out-of-memory killer, which ended the sign-off process (10 GB) while two
+sign-off runs, a flow run and a CI trial ran side by side. Its remaining
+checks were not finished: lvs, ir and macros were run again on their own
+(``--only lvs,ir,macros``, below), and gatesim, rtl, mutants and drc have
+not been run on eco2. eco1's whole run gives those four for the first ECO
+(gatesim and mutants pass, rtl and drc miss as on the block).
+
 Hold passes at both corners in both modes with the ECO's 60 ps. The setup
 path is still the block's. In every run of this record the flow counts
 that input's delay from a reference arrival of 3.385 ns at the slow corner,
