@@ -25,9 +25,10 @@ r11a  repair (DRT-1010)     n/a       n/a        n/a      n/a        n/a    n/a 
 r11   GDS, repair stage     -0.390    -99.67     -0.213   0          2      n/a     r11_r12_repair_stage_and_next_run.rst
 eco   ECO trial on r10      n/a       n/a        n/a      n/a        1171+  n/a     r11_r12_repair_stage_and_next_run.rst
 r12   global route          -0.871    -244.6     -0.422   0          n/a    n/a     r11_r12_repair_stage_and_next_run.rst
-r13a  GDS, route stage only -0.065    n/a        -0.003   0          0      n/a     r13_one_route_pass.rst
+r13a  GDS, route stage only -0.065    -0.114     -0.003   0          0      n/a     r13_one_route_pass.rst
 r13   GDS, sign-off run     -0.383    -0.835     +0.062   0          0      1.96    r13_one_route_pass.rst
-eco1  ECO on r13            -0.312    -3.832     -0.022   0          0      n/a     r13_one_route_pass.rst
+eco1  ECO on r13, sign-off  -0.565    -0.878     +0.058   0          0      1.97    r13_one_route_pass.rst
+eco2  ECO on r13, sign-off  -0.401    -0.637     met      0          0      n/a     r13_one_route_pass.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -35,4 +36,7 @@ gives sign-off's figures: setup at the slow corner, hold at its worst corner
 (fast), DRC as the routing check's markers. The r11 row gives the repair
 stage's own extraction; the ECO trial's DRC is the router's count when it
 was stopped, not converging; r12 reached global route while this was
-written.
+written. From r13 on, rows marked sign-off give sign-off's figures (the ECO
+rows with the ECO's 60 ps of hold uncertainty); r13a's were read with
+``--only timing``, and eco2's run stopped before its figures were written,
+so its hold column says only that every hold item passed.
