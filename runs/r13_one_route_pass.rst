@@ -222,7 +222,8 @@ sign-off runs, a flow run and a CI trial ran side by side. Its remaining
 checks were not finished: lvs, ir and macros were run again on their own
 (``--only lvs,ir,macros``, below), and gatesim, rtl, mutants and drc have
 not been run on eco2. eco1's whole run gives those four for the first ECO
-(gatesim and mutants pass, rtl and drc miss as on the block).
+(gatesim and mutants pass, rtl and drc miss as on the block). The separate
+run passed lvs (12 of 12), ir and macros on eco2.
 
 Hold passes at both corners in both modes with the ECO's 60 ps. The setup
 path is still the block's. In every run of this record the flow counts
