@@ -12,15 +12,8 @@ prepare_design $::env(FLOW_MODE)
 set block [ord::get_db_block]
 # The frozen block's own extraction of this database, read over a placement
 # estimate that serves the nets which the ECO makes or changes
-# The placement estimate read the nets that the first ECO changed at about
-# 0.8 of their extracted capacitance at the slow corner (0.123 against
-# 0.153 pF, 0.178 against 0.208 pF), and its setup sizing missed them. The
-# platform's signal wire capacitance is raised by a quarter at the slow corner
-# and takes the extraction's 0.88 at the fast one.
-set wire_resistance 2.07259e-03
-set wire_capacitance 1.73072e-04
-set_wire_rc -signal -corner slow -resistance $wire_resistance -capacitance [expr {$wire_capacitance * 1.25}]
-set_wire_rc -signal -corner fast -resistance $wire_resistance -capacitance [expr {$wire_capacitance * 0.88}]
+# The repair's signal wire setting (flow/repair_procs.tcl)
+set_repair_wire_rc
 
 proc read_parasitics {} {
     estimate_parasitics -placement

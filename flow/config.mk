@@ -37,9 +37,13 @@ ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6
 CLOCK_PERIOD_PS = 7272
 ABC_DELAY_PS   ?= 4000
-KEEP_MODULES    = rls_lane rls_gain ff_fb_filter slicer correlator peak_picker \
-                  sample_ingress history_bank symbol_sequencer reg_file core_access \
-                  cdc_handshake
+# Modules kept apart until mapping, so that their cells stay named by unit. The
+# list is empty: the rtl check reads the RTL flat and merges equal registers
+# across units (the four history banks' read pipelines, the operand registers
+# that the lanes share), and a netlist that keeps those units apart holds
+# registers that have no partner in that reading (run r13: 266 RTL registers
+# without a partner, 1,456 next states differing in the random runs).
+KEEP_MODULES   ?=
 DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 \
                   sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 \
                   sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlhq_1 \
@@ -114,7 +118,10 @@ ROUTE_REPAIR      ?= 1
 # With 0.4 um the routed block lost four rows and 810 cells had to move into
 # the pin channels under the SRAMs, where global routing then overflowed
 # (GRT-0232, run r11): the cut belongs to the floorplan, so it is 0 here.
-ROW_CUT_HALO      = 0.96
+# 2.88 um (six sites): with 0.96 um the cells' NWell west of each 256x48 SRAM
+# ended 0.36 um from its outline, and the PWell between it and the SRAM's own
+# NWell was under the 1.8 um of NW.b1 (four markers at sign-off, run r13).
+ROW_CUT_HALO      = 2.88
 SRAM_EDGE_REACH   = 0
 PORT_BUFFER_CELL  = sg13g2_buf_4
 MAX_FANOUT        = 8
@@ -124,6 +131,12 @@ MAX_FANOUT        = 8
 CLOCK_PIN_SLEW    = 0.15
 CLOCK_LEAF_SPAN   = 60
 CLOCK_LEAF_CELL   = sg13g2_buf_8
+# A clock gate (sg13g2_slgcp_1) whose output net has a load over this slew (ns,
+# slow corner, placement estimate) gets a buffer of CLOCK_GATE_CELL beside it.
+# On r13 the gates drove their subtrees' first buffers with up to 1.016 ns after
+# extraction, over the ECO revision's 0.8 ns, and the ECO may not change the tree.
+CLOCK_GATE_SLEW   = 0.3
+CLOCK_GATE_CELL   = sg13g2_buf_8
 # Margins for slew and capacitance repair after routing, in percent
 SLEW_MARGIN       = 10
 CAP_MARGIN        = 10

@@ -137,11 +137,11 @@ estimate_parasitics -placement
 # Edits ahead of timing repair (flow/repair_procs.tcl), after a checkpoint of
 # the tree
 # A buffer at each switching port, clock nets over the fanout limit split,
-# buffers beside registers whose clock pins see a slow edge, and buffers at
-# SRAM pins on long nets. On r10 these faults were found only at sign-off, and
-# mending them on the routed block (r11) cost a second detailed route; here
-# timing repair and routing see them from the start. Each edit does nothing
-# where there is nothing to mend.
+# buffers beside registers whose clock pins see a slow edge, buffers at SRAM
+# pins on long nets, and buffers beside clock gates with slow outputs. On r10
+# these faults were found only at sign-off, and mending them on the routed
+# block (r11) cost a second detailed route; here timing repair and routing see
+# them from the start. Each edit does nothing where there is nothing to mend.
 write_db $build/4_cts_tree.odb
 buffer_port_nets $::env(PORT_BUFFER_CELL)
 estimate_parasitics -placement
@@ -150,6 +150,8 @@ estimate_parasitics -placement
 repair_clock_leaves $::env(CLOCK_PIN_SLEW) $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL)
 estimate_parasitics -placement
 buffer_sram_pins $::env(SRAM_PIN_SLEW) $::env(SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
+estimate_parasitics -placement
+buffer_clock_gate_outputs $::env(CLOCK_GATE_SLEW) $::env(CLOCK_GATE_CELL)
 estimate_parasitics -placement
 
 puts "cts: clock tree before repair"

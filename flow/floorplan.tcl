@@ -101,7 +101,7 @@ source flow/pins.tcl
 # ROW_CUT_HALO_Y above 0 also cuts a row that only abuts an SRAM's lower or upper
 # edge, whose rails and cells would reach into the SRAM's edge (its Metal1,
 # NWell and implants start at the edge)
-cut_rows -halo_width_x 0.96 -halo_width_y $::env(ROW_CUT_HALO_Y)
+cut_rows -halo_width_x $::env(ROW_CUT_HALO) -halo_width_y $::env(ROW_CUT_HALO_Y)
 
 # Tie cells
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # changes is estimated from its pins again. Without the estimate such a net
 # had no parasitics at all, and on r11 and on the first repair of r13 a fanout
 # buffer sized for that empty net then drove 0.21 pF with a 1.3 ns slew.
+set_repair_wire_rc
 proc read_parasitics {} {
     estimate_parasitics -placement
     foreach corner {slow fast} {

@@ -384,3 +384,57 @@ proc buffer_sram_pins {max_slew max_span cell_name} {
     puts "repair: $added buffers at SRAM pins"
     return $added
 }
+
+# Clock-gate outputs
+# sg13g2_slgcp_1 is the kit's only gate with a test enable, and its subtree's
+# first buffer can stand far from it. A gate whose output net has a load over
+# the slew limit (slow corner) gets a buffer beside it that drives the net.
+proc buffer_clock_gate_outputs {max_slew cell_name} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set added 0
+    foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] {
+        set out [get_pins -of_objects $gate -filter "direction == output"]
+        set net [get_nets -of_objects $out]
+        if {$net eq ""} {
+            continue
+        }
+        set worst 0.0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= $max_slew} {
+            continue
+        }
+        set box [[sta::sta_to_db_inst $gate] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts [format "repair: clock gate %s drives %s with %.3f ns" [get_full_name $gate] [get_full_name $net] $worst]
+        insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name clock_gate_buffer_$added -net_name clock_gate_net_$added
+        set new [$block findNet clock_gate_net_$added]
+        if {$new ne "NULL"} {
+            $new setSigType CLOCK
+        }
+        incr added
+    }
+    puts "repair: $added buffers at clock-gate outputs"
+    return $added
+}
+
+# Signal wires for the nets that a repair on the routed block makes or changes
+# The placement estimate read such nets at about 0.8 of their extracted
+# capacitance at the slow corner (r13's repair and its first ECO: 0.123 against
+# 0.153 pF, 0.178 against 0.208 pF), so their setup sizing fell short. The
+# platform's signal wire capacitance is raised by a quarter at the slow corner,
+# and takes the extraction's 0.88 at the fast one.
+proc set_repair_wire_rc {} {
+    set resistance 2.07259e-03
+    set capacitance 1.73072e-04
+    set_wire_rc -signal -corner slow -resistance $resistance -capacitance [expr {$capacitance * 1.25}]
+    set_wire_rc -signal -corner fast -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+}
