@@ -227,17 +227,25 @@ ci-layout:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
-# Sign-off: every stage from a clean build folder to GDS, then every check in
-# both modes at both corners and the project's own checks. With -k the scripts
-# still run after a failed sign-off, and the target fails if either does.
-.PHONY: signoff-run
+# Sign-off: every stage from a clean build folder to GDS, the ECO revision on
+# the block's final database, then every check of both in both modes at both
+# corners and the project's own checks. With -k the later steps still run after
+# a failed sign-off, and the target fails if any does.
+ECO_SIGNOFF_CONFIG := signoff/haarlem_dfe_eco.toml
+.PHONY: signoff-run eco-signoff-run
 signoff:
 	$(MAKE) clean
+	rm -rf build/$(DESIGN_NAME)/$(ECO_VARIANT)
 	$(MAKE) final
-	$(MAKE) -k signoff-run signoff-scripts
+	$(MAKE) -k signoff-run signoff-scripts eco-signoff-run
 
 signoff-run: $(BUILD_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/$(DESIGN_NAME)
+
+eco-signoff-run:
+	$(MAKE) eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -D base=$(ECO_BASE) \
+		--out build/signoff/$(DESIGN_NAME)_eco
 
 # The project's own checks that the sign-off command does not make
 signoff-scripts: $(BUILD_DIR)/6_final.odb

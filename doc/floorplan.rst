@@ -197,6 +197,11 @@ cost a second detailed route and were judged there with stale parasitics:
 - SRAM inputs over 0.45 ns of slew at the slow corner get a buffer beside the
   pin, and SRAM outputs whose net spans more than 150 um a buffer beside the
   pin that drives the rest of the net (the outputs' Liberty limit is 64 fF).
+- A clock gate whose output net has a load over 0.3 ns of slew at the slow
+  corner gets a buf_8 beside it that drives the net (since r14). The two
+  lane gates each drive their lane's bank gates, and reached 1.05 and
+  1.11 ns at the placement estimate: over the 0.8 ns of the ECO revision,
+  which may not change the tree.
 - Hold repair puts delay cells at the SRAM inputs first, beside the pin.
 
 Rows at SRAM edges
@@ -208,7 +213,12 @@ inside the SRAM, where the SRAM has Metal1 all along its lower edge from
 1.45 um in (sign-off's LVS check reports it as a wire that touches the SRAM's
 inner Metal1, and the DRC check NWell and implant markers along that edge, on
 r10). The floorplan's row cut has a vertical halo of ``ROW_CUT_HALO_Y``
-(1.0 um) since r12, which removes that row's piece beside the SRAM.
+(1.0 um) since r12, which removes that row's piece beside the SRAM. Its
+horizontal halo, ``ROW_CUT_HALO``, is 2.88 um (six sites) since r14: with
+0.96 um the cells' NWell west of each 256x48 SRAM ended 0.36 um from the
+SRAM's outline, and the PWell between it and the SRAM's own NWell was under
+the 1.8 um of NW.b1 (four markers in r13's sign-off, one at each of those
+SRAMs' lower-left corners).
 
 Repair after routing
 --------------------
