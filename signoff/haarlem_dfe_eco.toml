@@ -88,14 +88,14 @@ reason = "four-phase handshake between clk_reg and clk_core, each direction thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.request_held"]
-to = ["u_cdc.request_data"]
-reason = "request data are held in the clk_reg domain while the request is up and captured on clk_core through a clock gate enabled by the synchronized request"
+to = ["request_data", "cfg_threshold", "cfg_init_scale", "cfg_lambda_isqrt", "cfg_lambda_inv", "cfg_lambda", "cfg_mod"]
+reason = "request data are held in the clk_reg domain while the request is up and captured on clk_core through a clock gate enabled by the synchronized request; flat synthesis names the capture registers of the handshake's request_data after the top-level fields that they drive"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.reply_data"]
-to = ["u_reg_file.reg_rdata"]
-reason = "reply data are held in the clk_core domain while the acknowledge is up and read on clk_reg only after the synchronized acknowledge"
+from = ["reply_data"]
+to = ["reg_rdata"]
+reason = "reply data are held in the clk_core domain while the acknowledge is up and read on clk_reg only after the synchronized acknowledge; flat synthesis names the handshake's reply_data and the register file's reg_rdata registers after the top-level nets that they drive"
 
 [[crossing]]
 scheme = "reset"
