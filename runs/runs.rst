@@ -29,6 +29,8 @@ r13a  GDS, route stage only -0.065    -0.114     -0.003   0          0      n/a 
 r13   GDS, sign-off run     -0.383    -0.835     +0.062   0          0      1.96    r13_one_route_pass.rst
 eco1  ECO on r13, sign-off  -0.565    -0.878     +0.058   0          0      1.97    r13_one_route_pass.rst
 eco2  ECO on r13, sign-off  -0.401    -0.637     met      0          0      n/a     r13_one_route_pass.rst
+r14fp rtl check, floorplan n/a       n/a        n/a      n/a        n/a    n/a     r14_flat_synthesis.rst
+r14   GDS, sign-off run     -0.051    -0.365     +0.066   0          0      1.96    r14_flat_synthesis.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
