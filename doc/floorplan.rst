@@ -201,7 +201,11 @@ cost a second detailed route and were judged there with stale parasitics:
   corner gets a buf_8 beside it that drives the net (since r14). The two
   lane gates each drive their lane's bank gates, and reached 1.05 and
   1.11 ns at the placement estimate: over the 0.8 ns of the ECO revision,
-  which may not change the tree.
+  which may not change the tree. The tree had been balanced with those slow
+  edges in it, so on r14 the buffers took the lane registers behind them
+  about 1 ns earlier than the rest, and clk_core's port skew failed (run
+  record r14); the delay that a buffer takes out has to be given back ahead
+  of its gate.
 - Hold repair puts delay cells at the SRAM inputs first, beside the pin.
 
 Rows at SRAM edges
