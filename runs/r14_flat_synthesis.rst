@@ -101,8 +101,18 @@ modes, 80 minutes (``build/signoff/haarlem_dfe``)::
            g_bank[3].ram_write_data[19]$_DFF_P_/CLK at 4.905, mean 4.015; 181 of 282 port registers over
       fail port_skew/func/typ_1p20V_25C/clk_core: 0.57402 ns (at most 0.5), ... mean 2.496; 15 of 282 over
 
-The results were repeated by ``--only crossings,drc,clocks,slack --record``
-after the entries and pending rows had been changed (below).
+With the entries renamed and the pending rows changed,
+``signoff run signoff/haarlem_dfe.toml --only crossings,drc,clocks,slack -j 4
+--record`` (71 minutes, ``build/signoff/base_rerun2``) gave::
+
+    PASS  crossings    8 of 8 items passed
+    OPEN  slack        38 of 39 items passed
+    OPEN  clocks       14 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL haarlem_dfe-base (not signed off): 2 passed; open: slack, clocks
+
+Every check of the block has now passed or stands open on a pending row, in
+one of these two runs.
 
 Why the port skew got worse
 ---------------------------
