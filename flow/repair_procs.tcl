@@ -389,6 +389,42 @@ proc buffer_sram_pins {max_slew max_span cell_name} {
 # sg13g2_slgcp_1 is the kit's only gate with a test enable, and its subtree's
 # first buffer can stand far from it. A gate whose output net has a load over
 # the slew limit (slow corner) gets a buffer beside it that drives the net.
+proc gate_register_clocks {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+                    lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+                } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
 proc buffer_clock_gate_outputs {max_slew cell_name} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db] getDbuPerMicron]
@@ -414,12 +450,31 @@ proc buffer_clock_gate_outputs {max_slew cell_name} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         puts [format "repair: clock gate %s drives %s with %.3f ns" [get_full_name $gate] [get_full_name $net] $worst]
+        set sinks [gate_register_clocks [sta::sta_to_db_net $net]]
+        set before [mean_arrival $sinks]
         insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
             -buffer_name clock_gate_buffer_$added -net_name clock_gate_net_$added
         set new [$block findNet clock_gate_net_$added]
         if {$new ne "NULL"} {
             $new setSigType CLOCK
         }
+        estimate_parasitics -placement
+        set after [mean_arrival $sinks]
+        # The tree was balanced with the slow edge in it: buffers ahead of the
+        # gate's clock pin give back the delay that the buffer took out
+        set delays 0
+        while {$after < $before - 0.05 && $delays < 16} {
+            set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+            insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_2] 0] \
+                -load_pins $clock_pin -location [list $x $y] \
+                -buffer_name clock_gate_delay_${added}_$delays -net_name clock_gate_delay_net_${added}_$delays
+            [sta::sta_to_db_net [get_nets -of_objects $clock_pin]] setSigType CLOCK
+            estimate_parasitics -placement
+            set after [mean_arrival $sinks]
+            incr delays
+        }
+        puts [format "repair: %d registers behind it at %.3f ns before, %.3f ns after, %d delay buffers" \
+            [llength $sinks] $before $after $delays]
         incr added
     }
     puts "repair: $added buffers at clock-gate outputs"

@@ -197,5 +197,68 @@ still reads 0.81 ns on the clk_core port net (the clock port drives the wire
 to the tree's root, 252 fF at sign-off's port driver) and on a few signal
 pins.
 
-Its sign-off (``signoff run signoff/haarlem_dfe_eco.toml -j 2 --record``) is
-given in the run table and in ``signoff/pending``.
+Its sign-off, ``signoff run signoff/haarlem_dfe_eco.toml -j 2 --record``
+(``build/signoff/haarlem_dfe_eco``), ran beside the block's second run and the
+r15 trial below:
+
+- pass: lock, design, size, structure, placement, antenna, crossings, equiv,
+  lvs (12 of 12), frozen (6 of 6: ports, logic, clock tree, pins, pin order,
+  outline), grid, parasitics, corners, bench, power, exceptions,
+  constrained, sdc, routing, coverage, ir, macros, gatesim, mutants;
+- electrical, open: 8 pins over 0.8 ns at the slow corner. Three are on the
+  clk_core port net into the tree's root buffer (``clkbuf_0_clk_core/A``
+  0.820 ns, the port 0.801 ns, ``delaybuf_123_clk_core/A`` 0.802 ns): sign-off
+  drives the port with a buf_2 into 252 fF of wire, and the frozen tree may
+  not change that net. Five are the loads of one signal net (``_128990_``
+  into ``place51193`` to ``place51200``, 0.8002 to 0.8006 ns), which the
+  ECO's slew repair left;
+- slack, open: setup -0.049 ns on 14 endpoints (0.317 ns in all), the
+  block's lane path; hold meets the 60 ps uncertainty at both corners;
+- clocks, open: port skew 0.898 ns slow, 0.578 ns typical, as the block;
+- rtl: failed in this run with r13's figures exactly (1,456 of 12,318
+  registers, 266 RTL registers without a partner, 35 SRAM inputs). Run alone
+  on the same database, ``signoff run signoff/haarlem_dfe_eco.toml --only
+  rtl`` (576 s, ``build/signoff/eco_rtl``) passed 7 of 7, as the block did.
+  The full run shared the machine with two other runs and had 6 GB of
+  memory free at times; why its pairing of registers differed is not known,
+  and r13's failure may have had the same cause. The result of the run alone
+  is the one given here, and the difference stays listed as a weakness;
+- drc: had not finished when this record was written (the run was still in
+  its drc check).
+
+r15: the lane gates balanced again (trial, timing sign-off only)
+----------------------------------------------------------------
+
+r15 repeats r14 from the clock-tree stage with one change in
+``buffer_clock_gate_outputs`` (``flow/repair_procs.tcl``): before a gate gets
+its output buffer, the mean arrival of the registers behind it is taken
+(placement estimate); after the buffer, buf_2 cells are put ahead of the
+gate's clock pin, one at a time, until that mean is back within 50 ps. The
+stage reported::
+
+    repair: 2254 registers behind it at 4.585 ns before, 4.624 ns after, 7 delay buffers
+    repair: 1982 registers behind it at 4.239 ns before, 4.247 ns after, 7 delay buffers
+
+It was built in a separate working copy of the same commit with this change
+(from the clock tree to the views, 93 minutes, at the committed thread
+counts), and the change is now in the flow, so ``make final`` builds r15.
+Setup read -0.077 ns after the tree, -0.938 ns at global route, and -0.169
+ns after the repair stage's extraction (r14: -0.021, -0.896, -0.197).
+
+``signoff run signoff/haarlem_dfe.toml --only clocks,slack,electrical -j 3``
+on r15's final database (9 minutes)::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        39 of 40 items passed
+            fail pending/*: nothing fails under the pending row haarlem_dfe:slack: remove the row
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.6322 ns (at most 0.5),
+                 g_bank[3].ram_write_data[15]$_DFF_P_/CLK at 4.89, mean 4.258; 36 of 282 port registers over
+    figures: setup_slack_ns=0.006906 hold_slack_ns=0.078899
+
+Setup (+0.007 ns) and hold (+0.079 ns) are met at every corner, and port
+skew at typical now passes. At the slow corner, port skew is 0.632 ns
+(r14: 0.890, r13: 0.477): the sample ingress registers behind their own gates
+are still the latest. The project's clock report reads 1.050 ns of spread at
+the slow corner (r14: 1.809). The other checks (function, layout, drc, lvs,
+rtl) have not been run on r15, and no ECO has been made on it.

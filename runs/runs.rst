@@ -31,6 +31,8 @@ eco1  ECO on r13, sign-off  -0.565    -0.878     +0.058   0          0      1.97
 eco2  ECO on r13, sign-off  -0.401    -0.637     met      0          0      n/a     r13_one_route_pass.rst
 r14fp rtl check, floorplan n/a       n/a        n/a      n/a        n/a    n/a     r14_flat_synthesis.rst
 r14   GDS, sign-off run     -0.051    -0.365     +0.066   0          0      1.96    r14_flat_synthesis.rst
+eco3  ECO on r14, sign-off  -0.049    -0.317     met      0          0      n/a     r14_flat_synthesis.rst
+r15   GDS, timing sign-off  +0.007    0          +0.079   0          0      n/a     r14_flat_synthesis.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
