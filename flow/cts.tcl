@@ -26,6 +26,9 @@ if {$::env(CLOCK_STRUCTURE) eq "trunk"} {
         -apply_ndr none \
         -repair_clock_nets
 }
+# A buffer at each clock port (flow/repair_procs.tcl)
+estimate_parasitics -placement
+buffer_clock_ports $::env(CLOCK_PORT_CELL)
 detailed_placement
 global_connect
 
@@ -70,19 +73,6 @@ proc read_registers {sram port} {
         set nets $next
     }
     return $clocks
-}
-
-proc remove_unloaded {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set driver [[lindex [$net getITerms] 0] getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return
-        }
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $input
-    }
 }
 
 if {$::env(CLOCK_STRUCTURE) ne "trunk"} {
@@ -152,6 +142,9 @@ estimate_parasitics -placement
 buffer_sram_pins $::env(SRAM_PIN_SLEW) $::env(SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
 estimate_parasitics -placement
 buffer_clock_gate_outputs $::env(CLOCK_GATE_SLEW) $::env(CLOCK_GATE_CELL)
+estimate_parasitics -placement
+raise_late_gates clk_core $::env(CLOCK_GATE_LATE) $::env(CLOCK_GATE_TARGET) $::env(MAX_FANOUT) \
+    $::env(CLOCK_PIN_SLEW) $::env(CLOCK_LEAF_CELL)
 estimate_parasitics -placement
 
 puts "cts: clock tree before repair"

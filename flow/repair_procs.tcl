@@ -481,6 +481,159 @@ proc buffer_clock_gate_outputs {max_slew cell_name} {
     return $added
 }
 
+# A chain of buffers left without loads goes, up to the first other cell
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Late clock gates on the port budget
+# Sign-off holds the registers on port paths within 0.5 ns of the mean
+# register arrival (specification, Clocks; sign-off's clocks check). The
+# registers behind a clock gate arrive later than the rest by the gate's own
+# delay and its subtree, since the tree builder takes the gate's clock pin for
+# a sink like any register: on r15 the sample ingress registers behind their
+# gates came 0.632 ns after the mean at the slow corner. A gate whose latest
+# register is more than `late` after the mean of all registers of its clock
+# has its clock pin moved up its branch, to the buffer input that brings that
+# register nearest `target` after the mean. A net that would then drive more
+# than the fanout limit is passed over, and a moved clock pin whose edge is
+# then over `max_slew` gets a buffer of `cell_name` beside the gate.
+proc raise_late_gates {clock_name late target limit max_slew cell_name} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set registers [all_registers -clock [get_clocks $clock_name] -clock_pins -edge_triggered]
+    set reference [mean_arrival $registers]
+    puts [format "repair: %s, %d registers at a mean of %.3f ns" $clock_name [llength $registers] $reference]
+    set moved 0
+    foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set clocks {}
+        foreach clock [get_property $clock_pin clocks] {
+            lappend clocks [get_full_name $clock]
+        }
+        if {$clocks ne [list $clock_name]} {
+            continue
+        }
+        set out [get_pins -of_objects $gate -filter "direction == output"]
+        set net [get_nets -of_objects $out]
+        if {$net eq ""} {
+            continue
+        }
+        set sinks [gate_register_clocks [sta::sta_to_db_net $net]]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set latest 0.0
+        foreach sink $sinks {
+            set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+        }
+        if {$latest - $reference <= $late} {
+            continue
+        }
+        set start [get_property $clock_pin arrival_max_rise]
+        set wanted [expr {$start - ($latest - $reference - $target)}]
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set old [$iterm getNet]
+        set best $old
+        set best_arrival $start
+        set net $old
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set name [string map {\\ {}} [[$driver getInst] getName]]
+            set arrival [get_property [get_pins $name/A] arrival_max_rise]
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$net getITerms]] <= $limit && abs($arrival - $wanted) < abs($best_arrival - $wanted)} {
+                set best $net
+                set best_arrival $arrival
+            }
+            if {$arrival < $wanted} {
+                break
+            }
+        }
+        set buffered ""
+        if {$best ne $old} {
+            $iterm disconnect
+            $iterm connect $best
+            remove_unloaded $old
+            estimate_parasitics -placement
+            incr moved
+            # The net up the branch can be far off: a slow edge at the gate's
+            # clock pin gets a buffer beside the gate
+            set slew [get_property $clock_pin slew_max]
+            if {$slew ne "" && $slew > $max_slew} {
+                set box [[sta::sta_to_db_inst $gate] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                insert_buffer -buffer_cell $cell -load_pins $clock_pin -location [list $x $y] \
+                    -buffer_name clock_gate_raise_$moved -net_name clock_gate_raise_net_$moved
+                [sta::sta_to_db_net [get_nets -of_objects $clock_pin]] setSigType CLOCK
+                estimate_parasitics -placement
+                set buffered [format ", %.3f ns at the clock pin, buffered" $slew]
+            }
+        }
+        set now 0.0
+        foreach sink $sinks {
+            set now [expr {max($now, [get_property $sink arrival_max_rise])}]
+        }
+        puts [format "repair: clock gate %s, %d registers, latest %.3f ns after the mean, now %.3f (clock pin %.3f ns, now %.3f on %s%s)" \
+            [get_full_name $gate] [llength $sinks] [expr {$latest - $reference}] [expr {$now - $reference}] \
+            $start $best_arrival [$best getName] $buffered]
+    }
+    puts "repair: $moved clock gates moved up their branches"
+    return $moved
+}
+
+# Clock ports
+# The tree builder puts its root buffer at the middle of the sinks, so the
+# clock port drove about 1.3 mm of wire (252 fF on r14) with whatever drives
+# it outside: 0.820 ns at the root buffer's input at the slow corner, over the
+# ECO revision's 0.8 ns, on a net that the ECO may not change. Each clock port
+# gets a buffer beside its pin that drives the port's net, so that every
+# register's latency grows by the same delay.
+proc buffer_clock_ports {cell_name} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set added 0
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $port]]
+            if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set name [get_full_name $port]
+            insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [[$bterm getNet] getName]]] \
+                -location [list $x $y] -buffer_name clock_port_buffer_$name -net_name clock_port_net_$name
+            # The port's net now has the buffer alone, whose output takes the tree
+            foreach load [[$bterm getNet] getITerms] {
+                foreach iterm [[$load getInst] getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+                        [$iterm getNet] setSigType CLOCK
+                    }
+                }
+            }
+            puts "repair: clock port $name buffered by $cell_name"
+            incr added
+        }
+    }
+    return $added
+}
+
 # Signal wires for the nets that a repair on the routed block makes or changes
 # The placement estimate read such nets at about 0.8 of their extracted
 # capacitance at the slow corner (r13's repair and its first ECO: 0.123 against
