@@ -71,7 +71,8 @@ was written the run had reported::
     PASS  lock, design, size, structure, crossings, grid, antenna, equiv,
           placement, coverage, bench, parasitics, electrical (19 of 19),
           corners, exceptions, constrained, sdc, routing, lvs (12 of 12),
-          power, ir (0.14% drop)
+          power, ir (0.14% drop), macros (15 of 15), gatesim (20 of 20),
+          mutants, drc (3 of 3)
     FAIL  slack        38 of 39 items passed
             fail setup/func/slow_1p08V_125C: -0.024812 ns (at least 0),
                  g_lane[1].u_lane.u_mult_qi.low_product[6]$_DFF_P_/Q to
@@ -79,8 +80,7 @@ was written the run had reported::
     FAIL  clocks       16 of 17 items passed
             fail pending/*: nothing fails under the pending row haarlem_dfe:clocks: remove the row
 
-and drc, rtl, gatesim, mutants and macros were still running; their results
-are not given here.
+and rtl was still running; its result is not given here.
 
 - clocks: port skew now passes at every corner (r15: 0.632 ns slow); the
   check failed only on the stale pending row, which is gone.
@@ -113,7 +113,7 @@ variant=eco -D base=base -j 3 --record``, ``build/signoff/haarlem_dfe_eco``)
 had, when this record was written, reported::
 
     PASS  lock, design, size, structure, placement, antenna, equiv,
-          crossings, frozen (6 of 6), parasitics, corners, bench
+          crossings, frozen (6 of 6), parasitics, corners, bench, lvs
     FAIL  electrical   19 of 20 items passed
             fail pending/*: nothing fails under the pending row haarlem_dfe_eco:electrical: remove the row
     FAIL  slack        39 of 40 items passed

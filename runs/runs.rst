@@ -33,7 +33,7 @@ r14fp rtl check, floorplan  n/a       n/a        n/a      n/a        n/a    n/a 
 r14   GDS, sign-off run     -0.051    -0.365     +0.066   0          0      1.96    r14_flat_synthesis.rst
 eco3  ECO on r14, sign-off  -0.049    -0.317     met      0          0      n/a     r14_flat_synthesis.rst
 r15   GDS, timing sign-off  +0.007    0          +0.079   0          0      n/a     r14_flat_synthesis.rst
-r16   GDS, sign-off (part)  -0.025    -0.025     +0.043   0          n/a    n/a     r16_clock_ports.rst
+r16   GDS, sign-off (part)  -0.025    -0.025     +0.043   0          0      n/a     r16_clock_ports.rst
 eco4  ECO on r16, sign-off  +0.012    0          +0.048   0          0      n/a     r16_clock_ports.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
@@ -46,8 +46,8 @@ written. From r13 on, rows marked sign-off give sign-off's figures (the ECO
 rows with the ECO's 60 ps of hold uncertainty); r13a's were read with
 ``--only timing``, and eco2's run stopped before its figures were written,
 so its hold column says only that every hold item passed.
-The r16 row gives sign-off's timing figures from a run whose drc, rtl,
-gatesim and mutants checks had not finished when it was written; the eco4
+The r16 row gives sign-off's timing figures from a run whose rtl check had
+not finished when it was written (its drc check passed); the eco4
 row gives its sign-off's timing figures (hold with the ECO's 60 ps of
 uncertainty) from a run that had not finished either; its DRC column is the
 router's count.
