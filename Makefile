@@ -241,26 +241,30 @@ early: $(BUILD_DIR)/3_place.odb
 # Sign-off: every stage from a clean build folder to GDS, the ECO revision on
 # the block's final database, then every check of both in both modes at both
 # corners and the project's own checks. With -k the later steps still run after
-# a failed sign-off, and the target fails if any does.
+# a failed sign-off, and the target fails if any does. Both runs write their
+# figures to runs/signoff.csv (--record). The block's sign-off runs beside the
+# ECO's stages and then its sign-off, SIGNOFF_JOBS cores each.
+SIGNOFF_JOBS ?= 6
 ECO_SIGNOFF_CONFIG := signoff/haarlem_dfe_eco.toml
 .PHONY: signoff-run eco-signoff-run
 signoff:
 	$(MAKE) clean
 	rm -rf build/$(DESIGN_NAME)/$(ECO_VARIANT)
 	$(MAKE) final
-	$(MAKE) -k signoff-run signoff-scripts eco-signoff-run
+	$(MAKE) -k -j3 signoff-run signoff-scripts eco-signoff-run
 
 signoff-run: $(BUILD_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/$(DESIGN_NAME)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/$(DESIGN_NAME) \
+		-j $(SIGNOFF_JOBS) --record
 
 eco-signoff-run:
 	$(MAKE) eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -D base=$(ECO_BASE) \
-		--out build/signoff/$(DESIGN_NAME)_eco
+		--out build/signoff/$(DESIGN_NAME)_eco -j $(SIGNOFF_JOBS) --record
 
 # The project's own checks that the sign-off command does not make
 signoff-scripts: $(BUILD_DIR)/6_final.odb
-	$(MAKE) -k ci-fourstate check-floorplan check-scan check-clocks check-hold-share
+	$(MAKE) -k -j1 ci-fourstate check-floorplan check-scan check-clocks check-hold-share
 
 # Own checks of the layout, each with a bad input that it must fail on. They
 # judge the database that is there and never rebuild it: with other settings

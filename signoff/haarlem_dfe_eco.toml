@@ -4,6 +4,9 @@
 include = "signoff/haarlem_dfe.limits.toml"
 name = "haarlem_dfe_eco-$variant"
 design = "design.json"
+# A large block, and its sign-off runs beside the ECO's stages: every tool's
+# time-out is doubled
+patience = 2
 
 [vars]
 variant = "eco"
