@@ -274,7 +274,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
 CHECK_ODB     ?= $(BUILD_DIR)/6_final.odb
 CHECK_DIR     ?= build/checks
 
-.PHONY: check-scan check-scan-negative check-clocks check-clocks-negative
+.PHONY: check-scan check-scan-negative check-clocks check-clocks-negative report-clock-branches
 .PHONY: check-hold-share check-hold-share-negative
 
 check-scan:
@@ -297,6 +297,13 @@ check-clocks:
 	CHECK_ODB=$(CHECK_ODB) $(RUN_BACKEND) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
 	status=$$?; cat $(CHECK_DIR)/clock_report.log; \
 	grep -q "^CLOCKS \(PASS\|FAIL\)" $(CHECK_DIR)/clock_report.log || { echo "CLOCKS FAIL: openroad stopped"; exit 1; }; \
+	exit $$status
+
+# Register arrivals of clk_core grouped by clock gate (a report, no verdict)
+report-clock-branches:
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECK_ODB) $(RUN_BACKEND) scripts/clock_branches.tcl > $(CHECK_DIR)/clock_branches.log 2>&1; \
+	status=$$?; grep -A1000 "^clk_core register arrivals" $(CHECK_DIR)/clock_branches.log || tail -n 5 $(CHECK_DIR)/clock_branches.log; \
 	exit $$status
 
 # A delay cell ahead of one register must take the skew over the limit
