@@ -30,5 +30,6 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 global_route -allow_congestion
 gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 save_image -area $area -width 1600 [file normalize $build/3_place_congestion.png]
