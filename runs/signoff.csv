@@ -14,16 +14,16 @@ haarlem_dfe-base,synth_cells,82859
 haarlem_dfe-base,timed_endpoints,54777
 haarlem_dfe-base,wire_length_um,5.69652e+06
 haarlem_dfe_eco-eco,bench_cycles_per_symbol,205.72
-haarlem_dfe_eco-eco,cell_area_um2,1.97096e+06
+haarlem_dfe_eco-eco,cell_area_um2,1.96226e+06
 haarlem_dfe_eco-eco,core_area_um2,4.8178e+06
 haarlem_dfe_eco-eco,die_area_um2,4.91622e+06
-haarlem_dfe_eco-eco,excepted_endpoints,5446
+haarlem_dfe_eco-eco,excepted_endpoints,5442
 haarlem_dfe_eco-eco,exceptions,12
-haarlem_dfe_eco-eco,hold_slack_ns,0.055183
+haarlem_dfe_eco-eco,hold_slack_ns,0.048294
 haarlem_dfe_eco-eco,max_delays_ns,7.272
 haarlem_dfe_eco-eco,period_ns,7.272
-haarlem_dfe_eco-eco,power_mw,119.51
-haarlem_dfe_eco-eco,setup_slack_ns,-0.049209
+haarlem_dfe_eco-eco,power_mw,119.188
+haarlem_dfe_eco-eco,setup_slack_ns,0.011806
 haarlem_dfe_eco-eco,synth_cells,82859
-haarlem_dfe_eco-eco,timed_endpoints,54777
-haarlem_dfe_eco-eco,wire_length_um,5.70231e+06
+haarlem_dfe_eco-eco,timed_endpoints,54775
+haarlem_dfe_eco-eco,wire_length_um,5.67308e+06
