@@ -257,8 +257,11 @@ signoff-run: $(BUILD_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/$(DESIGN_NAME) \
 		-j $(SIGNOFF_JOBS) --record
 
+# The block's stages are not made again here: beside the block's sign-off and
+# own checks, a second make of them raced on their stamps (mv of a missing
+# stamps/cts.new), so this target needs the block's final database in place.
 eco-signoff-run:
-	$(MAKE) eco
+	$(MAKE) final ECO=1 VARIANT=$(ECO_VARIANT) BUILD_DIR=build/$(DESIGN_NAME)/$(ECO_VARIANT)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -D base=$(ECO_BASE) \
 		--out build/signoff/$(DESIGN_NAME)_eco -j $(SIGNOFF_JOBS) --record
 
