@@ -35,6 +35,8 @@ eco3  ECO on r14, sign-off  -0.049    -0.317     met      0          0      n/a 
 r15   GDS, timing sign-off  +0.007    0          +0.079   0          0      n/a     r14_flat_synthesis.rst
 r16   GDS, sign-off (part)  -0.025    -0.025     +0.043   0          0      n/a     r16_clock_ports.rst
 eco4  ECO on r16, sign-off  +0.012    0          +0.048   0          0      n/a     r16_clock_ports.rst
+r17   make signoff, clean   -0.025    -0.025     +0.043   0          0      1.96    r17_make_signoff.rst
+eco5  ECO on r17 (= eco4)   +0.012    0          +0.048   0          0      1.96    r17_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -50,4 +52,8 @@ The r16 row gives sign-off's timing figures from a run whose rtl check had
 not finished when it was written (its drc check passed); the eco4
 row gives its sign-off's timing figures (hold with the ECO's 60 ps of
 uncertainty) from a run that had not finished either; its DRC column is the
-router's count.
+router's count. The eco4 row's figures are its finished sign-off's (run record
+r17). r17 is r16 made again by ``make signoff`` (same netlists and DEF), and
+its row gives its sign-off's figures, DRC from r16's drc check on the same
+DEF (r17's had not finished when this was written). eco5 is eco4 made again
+(same netlist and DEF), and its row repeats eco4's sign-off figures.
