@@ -38,7 +38,7 @@ Block sign-off
 ``signoff run signoff/haarlem_dfe.toml -D variant=base --out
 build/signoff/haarlem_dfe -j 6 --record`` (from the Makefile)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no locked limits beside it)
     N/A   rebuilt, frozen (the block freezes nothing)
     PASS  design, size, bench, placement, coverage, structure, antenna,
           crossings, grid, equiv, parasitics, electrical (19 of 19), corners,
@@ -54,8 +54,8 @@ and drc had not finished when this record was written (its first deck had
 run for 96 minutes), so the run has no verdict line here. r16's sign-off
 passed drc 3 of 3 on the same DEF.
 
-The lock check is not applicable in a clone outside the project's folder,
-since the locked limits are compared there only. The rtl check passed inside
+The lock check has nothing to compare in a clone outside the project's
+folder; the project's own checkout passes it. The rtl check passed inside
 this full run, in 67 minutes (r16's had not finished in its run). The slack
 miss is the one that r16 had, to the picosecond, and stands on its pending
 row.
