@@ -97,8 +97,9 @@ beside the block's sign-off, against eco4's 25 alone) made a netlist and a
 DEF equal to eco4's by checksum, so eco5 is eco4 made again, and eco4's
 whole sign-off below stands for it. eco5's own sign-off (``signoff run
 signoff/haarlem_dfe_eco.toml ... -j 6 --record``, started 20:48) had not
-finished when this was written; by then it had passed design, size, bench, structure, placement, antenna,
-grid, coverage and crossings.
+finished when this was written; by then it had passed 20 checks: design, size, bench, structure, placement,
+antenna, grid, coverage, crossings, equiv, parasitics, electrical, slack,
+corners, frozen, exceptions, constrained, clocks, sdc and macros.
 
 eco4: its whole sign-off
 ------------------------
