@@ -309,6 +309,18 @@ report-clock-branches:
 	status=$$?; grep -A1000 "^clk_core register arrivals" $(CHECK_DIR)/clock_branches.log || tail -n 5 $(CHECK_DIR)/clock_branches.log; \
 	exit $$status
 
+# Clock-tree trial on the placed database (scripts/clock_tree_trial.tcl): the
+# tree with TRIAL_CTS_ARGS / TRIAL_CTS_BUFFERS, or CLOCK_STRUCTURE=trunk, and
+# the register arrivals by clock gate at placement parasitics (a report, with
+# no verdict). It works on a copy in TRIAL_DIR and changes no stage.
+TRIAL_DIR ?= build/trial
+.PHONY: clock-tree-trial
+clock-tree-trial:
+	mkdir -p $(TRIAL_DIR)
+	cp $(BUILD_DIR)/3_place.odb $(TRIAL_DIR)/3_place.odb
+	BUILD_DIR=$(TRIAL_DIR) $(RUN_BACKEND) -log $(TRIAL_DIR)/clock_tree_trial.log scripts/clock_tree_trial.tcl > /dev/null; \
+	status=$$?; grep "^trial:\|^worst slack" $(TRIAL_DIR)/clock_tree_trial.log; exit $$status
+
 # A delay cell ahead of one register must take the skew over the limit
 check-clocks-negative:
 	mkdir -p $(CHECK_DIR)
