@@ -82,7 +82,7 @@ The trunk routed
 ----------------
 
 The same trial build went on through routing, the repair after routing and
-the final stage (``make final`` as above, 2 h 0 min beside r18's sign-off,
+the final stage (``make final`` as above, about 2 h from the clock tree on, beside r18's sign-off,
 at lower priority). From ``make check-clocks``, ``make check-hold-share``
 and ``make report-clock-branches`` on its final database with its extracted
 SPEFs, and from the last timing report of its repair stage (the flow's own

@@ -38,6 +38,7 @@ eco4  ECO on r16, sign-off  +0.012    0          +0.048   0          0      n/a 
 r17   make signoff, clean   -0.025    -0.025     +0.043   0          0      1.96    r17_make_signoff.rst
 eco5  ECO on r17 (= eco4)   +0.012    0          +0.048   0          0      1.96    r17_make_signoff.rst
 r18   make signoff, clean   -0.025    -0.025     +0.043   0          0      1.96    r18_make_signoff.rst
+eco6  ECO on r18, sign-off  +0.012    0          +0.048   0          0      1.96    r18_make_signoff.rst
 tr18  trunk trial, routed   -0.290    -5.327     met      0          0      1.91    r18_clock_tree_trials.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
@@ -60,7 +61,9 @@ its row gives its sign-off's figures, DRC from r16's drc check on the same
 DEF (r17's had not finished when this was written). eco5 is eco4 made again
 (same netlist and DEF), and its row repeats eco4's sign-off figures.
 r18 is ``make signoff`` run as one command on a new machine; its row gives
-its own finished sign-off's figures (drc 3 of 3), equal to r17's. tr18 is
+its own finished sign-off's figures (drc 3 of 3), equal to r17's. eco6
+is the ECO revision built by r18's ECO step; its row gives its own
+finished sign-off's figures, equal to eco4's. tr18 is
 the own clock trunk routed in a trial build from r18's placement; its setup
 and TNS are the repair stage's last report with the flow's own extraction
 (which read r18 0.18 ns worse than sign-off), its hold column says only that

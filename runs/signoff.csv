@@ -1,18 +1,18 @@
 name,figure,value
 haarlem_dfe-base,bench_cycles_per_symbol,205.72
-haarlem_dfe-base,cell_area_um2,1.96364e+06
+haarlem_dfe-base,cell_area_um2,1.95516e+06
 haarlem_dfe-base,core_area_um2,4.8178e+06
 haarlem_dfe-base,die_area_um2,4.91622e+06
-haarlem_dfe-base,excepted_endpoints,5446
+haarlem_dfe-base,excepted_endpoints,5442
 haarlem_dfe-base,exceptions,12
-haarlem_dfe-base,hold_slack_ns,0.065748
+haarlem_dfe-base,hold_slack_ns,0.042898
 haarlem_dfe-base,max_delays_ns,7.272
 haarlem_dfe-base,period_ns,7.272
-haarlem_dfe-base,power_mw,119.409
-haarlem_dfe-base,setup_slack_ns,-0.051277
+haarlem_dfe-base,power_mw,119.084
+haarlem_dfe-base,setup_slack_ns,-0.024812
 haarlem_dfe-base,synth_cells,82859
-haarlem_dfe-base,timed_endpoints,54777
-haarlem_dfe-base,wire_length_um,5.69652e+06
+haarlem_dfe-base,timed_endpoints,54775
+haarlem_dfe-base,wire_length_um,5.66619e+06
 haarlem_dfe_eco-eco,bench_cycles_per_symbol,205.72
 haarlem_dfe_eco-eco,cell_area_um2,1.96226e+06
 haarlem_dfe_eco-eco,core_area_um2,4.8178e+06
