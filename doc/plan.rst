@@ -441,3 +441,29 @@ crossings and reset inputs   set_max_delay 7.272 ns, no hold check
 
 The floorplan, power grid and clock tree are given in *Haarlem-DFE
 floorplan and clocking*.
+
+ECO revision
+------------
+
+An extended-temperature revision is made from the signed-off block's final
+database by an ECO, with the clock tree, the SRAM placement and the pins
+frozen. Its targets:
+
+=================================== ==========================================
+target                              value
+=================================== ==========================================
+hold uncertainty, both corners      60 ps (the block: 40 ps)
+max transition                      0.8 ns (the block: 1.2 ns)
+setup                               no worse than the block's, in each mode
+                                    at each corner (worst slack and TNS)
+cells added                         at most 1,200
+instances moved                     at most 2% of the frozen database's
+hold buffers, block and ECO         under 8% of the cell area
+clock tree                          frozen; every clock net under 0.8 ns
+function                            equivalent to the frozen RTL; no RTL or
+                                    test change
+=================================== ==========================================
+
+The block is built for it: low density at the SRAM pin channels and at the
+ends of the scan paths. How the ECO is made and checked is given in
+*Haarlem-DFE floorplan and clocking*, section ECO revision.
