@@ -442,7 +442,8 @@ handoff_revision      = $(firstword $(subst -, ,$(1)))
 handoff_item          = $(lastword $(subst -, ,$(1)))
 handoff_database      = build/$(DESIGN_NAME)/$(1)
 handoff_constraints   = constraints/$(DESIGN_NAME)$(if $(filter $(ECO_VARIANT),$(1)),_eco).sdc
-handoff_report        = build/signoff/$(DESIGN_NAME)$(if $(filter $(ECO_VARIANT),$(1)),_eco)/report.json
+HANDOFF_SIGNOFF      ?= build/signoff
+handoff_report        = $(HANDOFF_SIGNOFF)/$(DESIGN_NAME)$(if $(filter $(ECO_VARIANT),$(1)),_eco)/report.json
 
 HANDOFF_MODELS = $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(HANDOFF_CORNERS),handoff-model-$(r)-$(c)))
 HANDOFF_SDCS   = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),handoff-sdc-$(r)-$(m)))
@@ -578,3 +579,24 @@ check-mutant-fourstate-negative:
 	mkdir -p build/mutants
 	tests/mutants/fourstate_mutant.sh m13 > build/mutants/fourstate_negative.log; \
 	test $$? -eq 1 && grep "^MUTANT FOURSTATE FAIL: m13 survives" build/mutants/fourstate_negative.log
+
+# Release: on the build of a make signoff whose record (runs/signoff.csv) is
+# committed, both sign-offs run again with the release bars (every check,
+# nothing open, figures compared with the record), into build/release, and the
+# hand-off views are written with the release verdicts in their manifests and
+# read back. Nothing is rebuilt: a missing database fails the sign-off.
+RELEASE_JOBS ?= 7
+.PHONY: release release-signoff release-signoff-base release-signoff-eco
+release:
+	$(MAKE) -k -j2 release-signoff-base release-signoff-eco; status=$$?; \
+	$(MAKE) handoff HANDOFF_SIGNOFF=build/release || status=1; \
+	$(MAKE) -k handoff-check || status=1; \
+	exit $$status
+
+release-signoff-base:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --release --out build/release/$(DESIGN_NAME) \
+		-j $(RELEASE_JOBS)
+
+release-signoff-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -D base=$(ECO_BASE) --release \
+		--out build/release/$(DESIGN_NAME)_eco -j $(RELEASE_JOBS)
