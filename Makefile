@@ -208,6 +208,15 @@ images: $(BUILD_DIR)/3_place.odb
 images-final: $(BUILD_DIR)/6_final.odb
 	IMAGE_STAGE=6_final xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(THREADS) flow/images.tcl
 
+# A stage's picture (and, for 3_place, its congestion map) from the database
+# that is there, with no prerequisite: nothing is rebuilt, and a missing
+# database fails. PICTURE_THREADS pins the global route of the congestion map.
+PICTURE_STAGE   ?= 6_final
+PICTURE_THREADS ?= 4
+picture:
+	test -f $(BUILD_DIR)/$(PICTURE_STAGE).odb
+	IMAGE_STAGE=$(PICTURE_STAGE) xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(PICTURE_THREADS) flow/images.tcl
+
 clean:
 	rm -rf $(BUILD_DIR)
 
