@@ -44,6 +44,8 @@ r19   mutant proofs         n/a       n/a        n/a      n/a        n/a    n/a 
 rep2  repair on r18 route   +0.009    0          +0.035   0          0      n/a     r20_setup_repair.rst
 tf    trunk trial, CTS      -0.102    -0.264     met      n/a        n/a    2.40    r21_clock_trunk_trim.rst
 tf    routed, sign-off part +0.062    0          +0.032   0          0      1.90    r21_clock_trunk_trim.rst
+r22   make signoff, clean   +0.015    0          +0.024   0          0      1.96    r22_release.rst
+r22e  ECO on r22, sign-off  +0.015    0          +0.062   0          0      1.96    r22_release.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -77,3 +79,8 @@ database; its row gives sign-off's slack figures from ``--only
 slack,clocks,electrical`` (hold at the fast corner) and the router's count.
 tf is the clock-tree stage of trunk trial f with placement parasitics. Its second row gives sign-off's figures from
 ``--only slack,clocks,electrical`` on its final database.
+r22 is ``make signoff`` from a clean clone at commit d3f9972, the release
+build: both sign-offs SIGNOFF PASS; its row gives its own sign-off's figures
+(hold at the fast corner). r22e is the ECO revision that r22's ECO step
+built, with its own sign-off's figures (hold with the ECO's 60 ps of
+uncertainty).
