@@ -594,10 +594,12 @@ check-mutant-fourstate-negative:
 # nothing open, figures compared with the record), into build/release, and the
 # hand-off views are written with the release verdicts in their manifests and
 # read back. Nothing is rebuilt: a missing database fails the sign-off.
-RELEASE_JOBS ?= 7
+# The two sign-offs run one after the other: side by side at 7 jobs each they
+# outgrew the machine's 47 GB, and the kernel stopped one (r22).
+RELEASE_JOBS ?= 8
 .PHONY: release release-signoff release-signoff-base release-signoff-eco
 release:
-	$(MAKE) -k -j2 release-signoff-base release-signoff-eco; status=$$?; \
+	$(MAKE) -k -j1 release-signoff-base release-signoff-eco; status=$$?; \
 	$(MAKE) handoff HANDOFF_SIGNOFF=build/release || status=1; \
 	$(MAKE) -k handoff-check || status=1; \
 	exit $$status
