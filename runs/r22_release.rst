@@ -186,9 +186,12 @@ Two misses, each on a pending row:
   on paths with 2.4 ns and 1.6 ns of slack, and 1 to 2 fs below in shift
   mode; at the slow corner it is 3 fs better, and TNS is 0 everywhere. The
   worst fast path, the input ``dec_ready`` to ``dec_soft[27]``, has the same
-  data cells in both; its data arrives 0.8 ps later, because its input
-  delay hangs on clk_core's mean arrival, which moved by 0.8 ps, and its
-  capture clock arrives 0.8 ps earlier (8.8483 ns and 8.8475 ns). The frozen clock nets carry other loads after the ECO
+  data cells in both. Its input delay hangs on the clock pin of the register
+  nearest clk_core's mean arrival (the sign-off's ``at_mean_arrival``). The
+  mean moved by 0.08 ps at the fast corner, enough for another register to
+  become the nearest (``u_filter.g_tap[12].tap[0]`` in place of ``tap[8]``),
+  one clocked 0.8 ps later, so the data arrives 0.8 ps later. The capture
+  clock arrives 0.8 ps earlier (8.8483 ns and 8.8475 ns). The frozen clock nets carry other loads after the ECO
   (``clkbuf_1_1_1_clk_core`` 200.7 fF in the block, 202.6 fF after the ECO,
   fast corner), and the ECO report counts 26 clock nets among the 823 of
   the block's nets that the ECO's detailed route gave other wires. So the
@@ -241,4 +244,42 @@ filter.
 Release
 -------
 
-To be run: ``make release`` on this build.
+The record that r22 wrote (``runs/signoff.csv``) was committed, the clone
+was brought to that commit (no input of a stage or of sign-off changed),
+and ``make release`` was started on r22's build at 13:09. It ran both
+sign-offs with ``--release`` side by side, 7 jobs each. The block's ended
+at 13:36::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design, size, bench, structure, placement, antenna, coverage, grid,
+          crossings, equiv, electrical, parasitics, slack (39 of 39), corners,
+          exceptions, clocks, constrained, sdc, macros, routing, power,
+          gatesim, ir, lvs, drc (1,075 s), mutants, rtl, goals
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS haarlem_dfe-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal r22's to the digit, and the record check found every
+recorded figure within its tolerance. The ECO revision's release sign-off
+was stopped at 13:25 by the kernel's out-of-memory killer (``make[1]: ***
+[Makefile:610: release-signoff-eco] Killed``; the sign-off's own process
+held 10.5 GB), because the two sign-offs at 7 jobs each needed more than the
+machine's 47 GB at the same time. make went on to the hand-off views, and
+was stopped by hand. The ECO's release sign-off was then run alone
+(``make release-signoff-eco RELEASE_JOBS=8``), beside ``make handoff`` of
+the base revision:
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design, size, bench, structure, antenna, placement, coverage, grid,
+          crossings, equiv, parasitics, electrical, slack (39 of 39), corners,
+          macros, frozen (6 of 6), clocks, exceptions, constrained, sdc,
+          power, routing, gatesim, ir, mutants, lvs, drc (1,189 s), rtl
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS haarlem_dfe_eco-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It started at 13:38 and ended at 14:03 (25 minutes with the machine to
+itself but for the hand-off views). Both revisions of release 1.0 are
+SIGNOFF PASS with the release bars.
+
+``make release`` runs the two release sign-offs one after the other since
+this run (``RELEASE_JOBS`` 8 each).
