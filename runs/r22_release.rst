@@ -71,7 +71,7 @@ run's ``report.json``): setup +0.015 ns (func, slow corner), hold +0.024 ns
 (fast corner), 54,770 timed endpoints, cell area 1,956,143 um2, 115,608
 placed cells, wire length 5.67 m, power 119.09 mW (workload activity,
 typical corner), static IR drop 1.87 mV (0.16%), clk_core insertion delay
-3.748 ns at the slow corner, port skew 0.406 ns against 0.5 ns, 205.72
+3.748 ns at the slow corner, port skew 0.325 ns against 0.5 ns (func mode; shift mode 0.406 ns against 1.2 ns), 205.72
 cycles a symbol against 212, die 4,916,217 um2 against 4,917,000 um2.
 
 The rtl check noted that 1,070 of its 39,199 compare points rest on 20,000
@@ -179,7 +179,7 @@ Two misses, each on a pending row:
   to its deepest gated branch, and the own trunk, trimmed on global routes
   to 0.19 to 0.21 ns, spread 0.541 ns once routed in detail (trial f, its
   best routed figure). The skew is not a sign-off check: sign-off's clocks
-  check (port skew 0.406 ns against 0.5 ns, clock-pin slew) passes, and
+  check (port skew 0.325 ns against 0.5 ns in func mode, clock-pin slew) passes, and
   setup and hold meet with this tree at every corner.
 - ``eco_setup_loss``: the ECO's worst setup slack is 1.5 ps below the
   block's at the fast corner and 1.2 ps at the typical corner in func mode,
