@@ -14,10 +14,12 @@ We deliver two revisions. The base revision is the block as built, for the
 commercial stepping. The ECO revision is made from it for the
 extended-temperature stepping and keeps its outline, pins, supply straps and
 clock tree, so the chip can take either one without a change to its
-floorplan. Figures for the base revision come from run r18 (``make signoff``
-in a clean clone at commit 24663d0) and figures for the ECO revision from
-eco6, the ECO revision that r18 built. Neither revision is signed off yet, as
-the section Open items explains.
+floorplan. Release 1.0 of the block is run r22, ``make signoff`` in a clean
+clone at commit d3f9972, which built both revisions from an empty build
+folder. Both are signed off (SIGNOFF PASS). Below they are called base (r22)
+and ECO (r22), and every figure comes from r22's sign-off reports unless it
+names another run. The project's own checks still hold two misses, which the
+section Open items explains.
 
 Revisions
 ---------
@@ -28,30 +30,42 @@ base ones with 60 ps of hold uncertainty in place of 40 ps and a transition
 limit of 0.8 ns in place of 1.2 ns. The script repairs transition, hold and
 setup by adding and resizing cells, places only the new and resized cells, and
 routes again only the nets that they touch. Its sign-off
-(``signoff/haarlem_dfe_eco.toml``) compares eco6 with r18's final database and
-finds the ports, the logic (sizes and buffers aside), the clock tree, the
-pins, their order and the outline unchanged.
+(``signoff/haarlem_dfe_eco.toml``) compares the ECO revision with the base
+revision's final database and finds the ports, the logic (sizes and buffers
+aside), the clock tree, the pins, their order and the outline unchanged.
 
 ================================ ===================== =====================
-item                             base (r18)            ECO (eco6)
+item                             base (r22)            ECO (r22)
 ================================ ===================== =====================
 setup uncertainty                0.22 ns               0.22 ns
 hold uncertainty                 40 ps                 60 ps
 max transition on every net      1.2 ns                0.8 ns
-worst setup slack, slow corner   -0.025 ns             +0.012 ns
-worst hold slack, fast corner    +0.043 ns             +0.048 ns
-worst transition, slow corner    within the limit      0.758 ns
-cells added                                            407
-cells resized                                          212
+worst setup slack, slow corner   +0.015 ns             +0.015 ns
+worst hold slack, fast corner    +0.024 ns             +0.062 ns
+worst transition, slow corner    within the limit      0.734 ns
+cells added                                            256
+cells resized                                          79
 cells removed                                          0
-cells moved                                            113
-nets routed again                                      2,396
-standard-cell area               1,955,161 um2         1,962,259 um2
-sign-off verdict                 OPEN: slack, goals    OPEN: goals
+cells moved                                            59
+placed cells                     115,608               115,865
+standard-cell area               1,956,143 um2         1,960,701 um2
+hold buffers                     4,005 (3.34%)         4,031 (3.36%)
+sign-off verdict                 PASS (29 checks)      PASS (30 checks)
 ================================ ===================== =====================
 
-The specification allows the ECO at most 1,200 added cells and at most 2% of
-the instances moved. eco6 moved 113 of r18's 115,507 placed cells, about 0.1%.
+Each hold slack includes its revision's own hold uncertainty. The hold
+buffers are counted by the project's own checks (``make check-hold-share``
+and ``make eco-check-hold-share``) as a share of the standard-cell area,
+against the specification's 8%. The
+specification allows the ECO at most 1,200 added cells and at most 2% of the
+instances moved. The ECO moved 59 of the base revision's 113,470 cells and
+SRAMs (fillers and antenna diodes aside), about 0.05%, and each of them was
+also resized. Of the added cells, 224 are buffers at SRAM pins for the
+0.8 ns limit and 26 are hold delay cells.
+
+The clock tree keeps its cells, places and pins, but the ECO's detailed route
+gave 26 of its nets other wires (run record r22). This moves clk_core's mean
+arrival by at most 0.17 ps, which the insertion delays below show.
 
 Pins
 ----
@@ -61,10 +75,11 @@ edge, the south edge and the notch's two inner edges, and none on the north or
 east edge. A pin on a horizontal edge is a Metal2 rectangle 0.2 um wide and
 1.0 um deep, and a pin on a vertical edge is a Metal3 rectangle 1.0 um deep
 and 0.2 um tall, each touching the edge. The table gives pin centres along
-each edge, in um from the die's lower-left corner, as r18's LEF abstract has
-them. eco6's abstract has the same pins. Within a row the ports follow the
-order of the first column, and each bus runs from bit 0 at the lower
-coordinate.
+each edge, in um from the die's lower-left corner, as r22's LEF abstract of
+the base revision has them. The ECO revision's abstract is the same file, and
+so is r18's, because r22 kept r18's floorplan, SRAM places and pins. Within a
+row the ports follow the order of the first column, and each bus runs from
+bit 0 at the lower coordinate.
 
 ============================================= =================== ====== ========= ========= =====
 ports                                         edge                layer  first     last      pitch
@@ -83,10 +98,10 @@ reg_ack, reg_rdata[31:0]                      south, y = 0        Metal2 x 1951.
 scan_out[16:0]                                south, y = 0        Metal2 x 2109.60 x 2186.40 4.80
 ============================================= =================== ====== ========= ========= =====
 
-In r18 the south pins sit in the gap between the second matrix RAM, which
-ends at x = 1455.47, and the profile RAM, which starts at x = 2370.24. The
-block was closed with an ``sg13g2_buf_2`` driving every input and 30 fF on
-every output.
+The south pins sit in the gap between the second matrix RAM, which ends at
+x = 1455.47, and the profile RAM, which starts at x = 2370.24. The block was
+signed off with an ``sg13g2_buf_2`` driving every input and 30 fF on every
+output.
 
 Supply and the layers above the block
 -------------------------------------
@@ -94,7 +109,7 @@ Supply and the layers above the block
 VDD and VSS are TopMetal1 straps 4.4 um wide that run north to south over the
 whole L. They alternate every 37.8 um, so each net repeats every 75.6 um, and
 the first VSS strap starts at x = 26.78 um and the first VDD strap at
-x = 64.58 um. r18's abstract has 36 VDD straps and 37 VSS straps, and one
+x = 64.58 um. r22's abstract has 36 VDD straps and 37 VSS straps, and one
 short VSS piece between the two matrix RAMs (x = 726.76 um, y = 10.7 to
 155.6 um). Over the west arm the straps run from y = 11.1 um to 1,746.6 um,
 and east of the notch's west side they end at y = 973.6 um, below the notch.
@@ -103,9 +118,9 @@ straps inside the block through Metal5, so the chip sees only VDD and VSS.
 
 Over the block the chip may draw on TopMetal2 only, for its own supply straps
 (which join VDD and VSS through TopVia2) and for signals. The block has no
-shape on TopMetal2 (r18's routing check finds no signal net above Metal5 and
-no supply net above TopMetal1), and the chip must draw nothing on Metal1 to
-TopMetal1 inside the outline.
+shape on TopMetal2. In both revisions r22's routing check finds no signal net
+above Metal5 and no supply net above TopMetal1. The chip must draw nothing on
+Metal1 to TopMetal1 inside the outline.
 
 Clocks and port timing
 ----------------------
@@ -120,26 +135,29 @@ sign-off counts it from the clock edge at an ``sg13g2_buf_2`` that drives the
 clock pin, since it models every input with that driver. The chip balances its
 own registers on the port paths against this delay.
 
-========= ======== ======== ======== ========
-clock     revision slow     typical  fast
-========= ======== ======== ======== ========
-clk_core  r18      3.749 ns 2.373 ns 1.617 ns
-clk_core  eco6     3.740 ns 2.368 ns 1.613 ns
-clk_reg   r18      1.055 ns 0.672 ns 0.457 ns
-clk_reg   eco6     1.055 ns 0.672 ns 0.457 ns
-========= ======== ======== ======== ========
+========= ========== ======== ======== ========
+clock     revision   slow     typical  fast
+========= ========== ======== ======== ========
+clk_core  base (r22) 3.748 ns 2.370 ns 1.614 ns
+clk_core  ECO (r22)  3.748 ns 2.370 ns 1.614 ns
+clk_reg   base (r22) 1.058 ns 0.674 ns 0.458 ns
+clk_reg   ECO (r22)  1.058 ns 0.674 ns 0.458 ns
+========= ========== ======== ======== ========
 
-The registers on port paths lie within 0.352 ns (slow), 0.254 ns (typical) and
-0.194 ns (fast) of clk_core's mean in r18, against the sign-off's window of
-0.5 ns. The Liberty views time every port from its clock pin, with the
-insertion delay inside their arcs.
+In the functional mode the registers on clk_core's port paths lie within
+0.325 ns (slow), 0.235 ns (typical) and 0.179 ns (fast) of the mean in base
+(r22), and within 0.329, 0.237 and 0.180 ns in ECO (r22), against the
+sign-off's window of 0.5 ns. Those on clk_reg lie within 0.032 ns. In scan
+shift the window is 1.2 ns, and the widest spread is 0.406 ns (base) and
+0.408 ns (ECO) at the slow corner. The Liberty views time every port from its
+clock pin, with the insertion delay inside their arcs.
 
 Every port budget counts from that mean arrival, not from the clock pin. An
 input with a budget of 2.6 ns may reach the pin up to 2.6 ns after the clock
 edge reaches the block's registers, and must not change before that edge. An
 output with a budget of 3.3 ns is valid at the pin 3.3 ns before the next edge
-reaches the block's registers, and does not change before that edge. In the functional mode the budgets
-are:
+reaches the block's registers, and does not change before that edge. In the
+functional mode the budgets are:
 
 ======================================================== ======== ======
 ports                                                    clock    budget
@@ -158,26 +176,39 @@ mode the scan ports keep only their hold check, because the tester neither
 drives scan_in nor reads scan_out then. The resets have no budget (section
 Resets).
 
-The block's own margins beyond the budgets, worst over each group in r18's
+The block's own margins beyond the budgets, worst over each group in the
 functional mode, are:
 
-======================== ====== ====== ====== ====== ====== ======
-ports                    setup  setup  setup  hold   hold   hold
-slack (ns)               slow   typ.   fast   slow   typ.   fast
-======================== ====== ====== ====== ====== ====== ======
-smp_valid, smp_data (in) 0.573  2.109  2.955  0.478  0.266  0.136
-smp_ready (out)          3.090  3.639  3.927  1.132  0.653  0.411
-dec_ready (in)           0.255  1.615  2.372  0.600  0.368  0.215
-other ``dec_*`` (out)    2.388  2.913  3.179  0.670  0.397  0.263
-``reg_*`` (in)           15.858 17.360 18.235 0.319  0.207  0.113
-``reg_*`` (out)          19.120 19.395 19.519 0.448  0.246  0.159
-scan_in (in)                                  0.530  0.322  0.179
-scan_out (out)                                0.840  0.466  0.282
-======================== ====== ====== ====== ====== ====== ======
+======================== ======== ====== ====== ====== ====== ====== ======
+ports                    revision setup  setup  setup  hold   hold   hold
+slack (ns)                        slow   typ.   fast   slow   typ.   fast
+======================== ======== ====== ====== ====== ====== ====== ======
+smp_valid, smp_data (in) base     0.480  2.036  2.923  0.429  0.261  0.144
+\                        ECO      0.474  2.032  2.920  0.415  0.245  0.127
+smp_ready (out)          base     3.121  3.654  3.932  1.104  0.639  0.407
+\                        ECO      3.122  3.654  3.933  1.084  0.619  0.386
+dec_ready (in)           base     0.254  1.621  2.378  0.597  0.364  0.211
+\                        ECO      0.252  1.620  2.377  0.580  0.345  0.193
+other ``dec_*`` (out)    base     2.579  3.039  3.277  0.599  0.351  0.230
+\                        ECO      2.583  3.041  3.279  0.576  0.329  0.208
+``reg_*`` (in)           base     16.109 17.508 18.322 0.318  0.188  0.112
+\                        ECO      16.109 17.508 18.322 0.298  0.168  0.092
+``reg_*`` (out)          base     19.066 19.345 19.502 0.454  0.268  0.160
+\                        ECO      19.066 19.345 19.502 0.434  0.248  0.140
+scan_in (in)             base                          0.332  0.168  0.072
+\                        ECO                           0.497  0.282  0.127
+scan_out (out)           base                          0.685  0.403  0.253
+\                        ECO                           0.664  0.383  0.232
+======================== ======== ====== ====== ====== ====== ====== ======
 
-The figures come from r18's sign-off timing reports. No port slack of
-eco6 is more than 0.05 ns below r18's, and its smallest is the hold of
-reg_wdata[21] at the fast corner, +0.093 ns.
+The figures are the worst slack of the paths that start at an input of the
+group or end at an output of it, read from the timing reports of r22's two
+sign-offs. The ECO's hold figures include its extra 20 ps of hold
+uncertainty, which accounts for most of their drop from the base's. Only
+scan_in gains, from the ECO's hold buffers on scan paths. The
+smallest port slack is the hold of scan_in[6] at the fast corner in the base
+revision (+0.072 ns), and the hold of reg_wdata[21] at the fast corner in the
+ECO revision (+0.092 ns).
 
 Resets
 ------
@@ -211,11 +242,11 @@ Scan
 
 The block has 17 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
 and every flip-flop is on one of them. Chains 0 to 15 shift on clk_core and
-chain 16 on clk_reg. In r18 the clk_core chains hold 748 flip-flops each and
-chain 16 holds 272, 12,240 in all. The chains are stitched by location after
-global placement, so their order comes from each build's final netlist. Each
-chain's last flip-flop drives ``scan_out[i]`` through a buffer at the pin, and
-no chain ends on the first stage of a synchronizer.
+chain 16 on clk_reg. In r22 the clk_core chains hold 748 flip-flops each and
+chain 16 holds 272, 12,240 in all, in both revisions. The chains are stitched
+by location after global placement, so their order comes from each build's
+final netlist. Each chain's last flip-flop drives ``scan_out[i]`` through a
+buffer at the pin, and no chain ends on the first stage of a synchronizer.
 
 ============ ======= ========= =====================================
 mode         scan_en scan_mode clocks
@@ -232,93 +263,102 @@ only, so a capture cycle (scan_en 0 with scan_mode 1) and the switching of
 scan_en itself are not timed. The flow sizes scan_en's buffer tree for one
 clk_core period from the clock edge.
 
-r18's scan shift simulation of the base netlist (``make check-scan``) shifted
-a pattern through all 17 chains with both clocks at 25 MHz and compared
-13,345 bits after 1,560 clk_core and 608 clk_reg shifts, with no mismatch.
+r22's scan shift simulation (``make check-scan`` on the base netlist and
+``make eco-check-scan`` on the ECO netlist) shifted a pattern through all 17
+chains with both clocks at 25 MHz and compared 13,345 bits after 1,560
+clk_core and 608 clk_reg shifts, with no mismatch in either revision.
 
 Power and IR drop
 -----------------
 
-================================= ========== ==========
-figure                            r18        eco6
-================================= ========== ==========
-total power                       119.08 mW  119.19 mW
-internal                          83.90 mW   83.99 mW
-switching                         35.16 mW   35.17 mW
-leakage                           0.028 mW   0.028 mW
-clock network                     35.76 mW   35.75 mW
-registers                         47.17 mW   47.17 mW
-combinational logic               32.68 mW   32.80 mW
-seven SRAMs                       3.47 mW    3.47 mW
-static IR drop, VDD               0.144%     0.144%
-                                  (1.73 mV)  (1.73 mV)
-static IR drop, VSS               0.156%     0.155%
-                                  (1.87 mV)  (1.86 mV)
-================================= ========== ==========
+================================= =========== ===========
+figure                            base (r22)  ECO (r22)
+================================= =========== ===========
+total power                       119.09 mW   119.18 mW
+internal                          83.91 mW    83.97 mW
+switching                         35.15 mW    35.18 mW
+leakage                           0.028 mW    0.028 mW
+clock network                     35.75 mW    35.75 mW
+registers                         47.17 mW    47.17 mW
+combinational logic               32.69 mW    32.78 mW
+seven SRAMs                       3.47 mW     3.47 mW
+static IR drop, VDD               0.143%      0.143%
+                                  (1.71 mV)   (1.71 mV)
+static IR drop, VSS               0.156%      0.156%
+                                  (1.87 mV)   (1.87 mV)
+================================= =========== ===========
 
 Power is split once by kind (internal, switching, leakage) and once by group
 (clock, registers, logic, SRAMs), and each split adds up to the total. It
 comes from the sign-off's power check, which takes its defaults here, because
 ``signoff/haarlem_dfe.toml`` has no ``[power]`` section. The activity is that
-of the testbench's workload run (``+test=workload``), simulated on the final
-netlist without cell delays, so glitch power is left out. That case is 16-QAM
-with three arrivals on each branch at 30 dB SNR, generated by
-``model/gen_cases.py``: 437 sample words, training, and 300 tracking
-decisions, with register reads after the last decision. clk_core runs at
-7.272 ns and clk_reg at 40 ns, and the power is the average over the whole
-run (624.2 us, 85,833 clk_core cycles), in the functional mode at the typical
-corner with extracted parasitics. The activity covers every pin of the
-netlist.
+of the testbench's workload run (``+test=workload``), simulated on each
+revision's final netlist without cell delays, so glitch power is left out.
+That case is 16-QAM with three arrivals on each branch at 30 dB SNR,
+generated by ``model/gen_cases.py``: 437 sample words, training, and 300
+tracking decisions, with 36 register reads after the last decision. clk_core
+runs at 7.272 ns and clk_reg at 40 ns, and the power is the average over the
+whole run (624.2 us, 85,833 clk_core cycles), in the functional mode at the
+typical corner with extracted parasitics. The activity covers every pin of
+the netlist (378,271 pins in the base revision and 378,784 in the ECO
+revision).
 
 The IR drop is static at that power, with each net fed over all of its
 TopMetal1 pin shapes. The worst points are clock leaf buffers near the
-notch's inner corner, at (1558, 976) um for VDD and (1747, 972) um for VSS. The
-specification's limit is 3% (36 mV at 1.2 V) for each rail, shared between
-the block and the chip. The floorplan takes half of it, 18 mV, for the
-block's straps in the worst case that the chip feeds each strap only at its
-two ends, and leaves the other half to the chip's grid
+notch's inner corner, at (1558, 976) um for VDD and (1747, 972) um for VSS,
+in both revisions. The specification's limit is 3% (36 mV at 1.2 V) for each
+rail, shared between the block and the chip. The floorplan takes half of it,
+18 mV, for the block's straps in the worst case that the chip feeds each
+strap only at its two ends, and leaves the other half to the chip's grid
 (*Haarlem-DFE floorplan and clocking*, section Power grid). The sign-off
 figures above assume the chip feeds the straps along their whole length.
 
 Open items
 ----------
 
-Neither revision is signed off. r18's sign-off of the base revision ended
-SIGNOFF OPEN with 26 checks passed, and eco6's ended SIGNOFF OPEN with 28
-passed. What stood open at r18:
+Both revisions are signed off. Every check of the sign-off command passed in
+r22, 29 on the base revision and 30 on the ECO revision, and the rest had
+nothing to judge. Two of the project's own checks, which ``make signoff``
+runs beside the sign-off, still fail, and each stands in ``signoff/pending``:
 
-- Setup of the base revision, -0.025 ns at the slow corner on 1 of 24,904
-  endpoints, from ``g_lane[1].u_lane.u_mult_qi.low_product[6]`` to
-  ``g_lane[1].u_lane.product_qi[27]``. The last gate on the path, an
-  xnor2_1, drives 79 fF of wire at 1.03 ns of transition, and the repair
-  after routing left it. eco6 meets setup (+0.012 ns).
-- Clock skew, 0.876 ns at the slow corner and 0.434 ns at the fast one
-  between clk_core's registers (``make check-clocks``), against the plan's
-  150 ps. The branches behind the lane clock gates reach their registers
-  0.35 to 0.55 ns before the ungated registers, which spread 0.40 ns among
-  themselves (run record r16 clock branches). The port registers stay within
-  the sign-off's window, so this does not change the port timing above. A
-  clock tree of our own reached 0.527 ns once routed in a trial (run record
-  r18 clock tree trials), but it is not yet the flow's tree.
-- The throughput goal, which r18's sign-off still judged against 144 cycles a
-  symbol, the figure for three lanes. The block has two lanes, the locked
-  goal is now 212 cycles, and r18's 205.72 cycles meet it, so the goal no
-  longer stands open.
+- Clock skew. clk_core's register arrivals spread 0.869 ns at the slow corner
+  and 0.424 ns at the fast one in the base revision (0.871 ns and 0.425 ns in
+  the ECO revision), against the plan's 150 ps (``make check-clocks``). Three
+  attempts have not closed it (run records r16 clock branches, r18 clock tree
+  trials and r21 clock trunk trim). The tree builder pads the ungated
+  registers 32 to 34 levels down to match its deepest gated branch, and our
+  own trunk, trimmed on global routes, spread 0.541 ns once routed in detail.
+  The skew is not a sign-off check. The port registers stay within the
+  sign-off's window, and setup and hold are met with this tree at every
+  corner, so the port timing above holds.
+- Setup against the base revision. The specification asks that the ECO lose
+  no setup in any mode at any corner. In r22 its worst setup slack in the
+  functional mode is 1.5 ps below the base's at the fast corner and 1.2 ps
+  below it at the typical corner, on paths with 2.4 ns and 1.6 ns of slack,
+  and up to 2 fs below it in scan shift (``make eco-check-setup``). At the
+  slow corner it is 3 fs better, and the total negative slack is 0 in both
+  revisions. On the worst fast path, from dec_ready to dec_soft[27], the data
+  cells are the same in both revisions. Its input delay hangs on the register
+  nearest clk_core's mean arrival. The ECO's rewiring of 26 clock nets moved
+  that mean by 0.08 ps at the fast corner, and the nearest register became
+  one that is clocked 0.8 ps later, so the data arrives 0.8 ps later. The
+  capture clock arrives 0.8 ps earlier (run record r22). Holding the clock
+  nets' wires in the ECO's route is the fix, and it has not been made.
 
-Some checks were not run on eco6, or hold only in part:
+Some checks hold only in part:
 
-- The project's own checks (the scan shift, the four-state check after reset,
-  the floorplan check, the clock report and the hold-buffer share) ran on the
-  base revision only. The hold-buffer share was 3.36% of the cell area in r18 (4,022 hold
-  buffers), against the specification's 8%, which applies after the ECO.
-  eco6's share, and its setup against the base's, have not been measured by
-  our own scripts.
-- eco6's sign-off holds the added cells to 1,200 by a goal, but has no goal
-  on the moved cells.
 - The comparison of the final netlist with the RTL is not a full proof in
   either revision. 1,070 of 39,199 compare points rest on 64 random runs of
-  20,000 cycles, and the comparison holds scan_en and scan_mode at 0.
-- DRC and LVS treat the SRAMs as black boxes, and DRC did not check density.
+  20,000 cycles, and the comparison holds scan_en and scan_mode at 0. The
+  scan paths are covered by the scan shift simulation above.
+- DRC and LVS treat the SRAMs as black boxes (the kit's layouts are not
+  checked inside), and DRC did not check density.
+- The hand-off views have no typical corner, and the Liberty models are for
+  the functional mode only (section Views).
+- ``design.json`` still declares a claimed 144 cycles a symbol, the figure
+  for three lanes. The sign-off notes that claim and does not judge it. The
+  block has two lanes, and r22's 205.72 cycles a symbol meet the locked goal
+  of 212.
 
 Rebuilding
 ----------
@@ -327,34 +367,43 @@ Both revisions build from a checkout with the installed tools, the base in
 ``build/haarlem_dfe/base`` and the ECO revision in ``build/haarlem_dfe/eco``.
 A stage is built again when the content of its inputs or settings changes.
 The thread counts are pinned (8 up to placement, 12 after it, 8 for the ECO),
-because the results depend on them. With them r17 rebuilt r16's netlists and
-final DEF exactly (run record r17), and r18 gave the same sign-off figures
-again.
+because the results depend on them. With them r22 rebuilt r18's placed
+netlist exactly (run record r22).
 
 ======================== =============================================================
 target                   what it does
 ======================== =============================================================
 ``make final``           base revision from synthesis to the routed database, GDS and
-                         views (r18: 1 h 41 min)
+                         views (r22: 1 h 57 min)
 ``make eco``             ``make final`` for the base, then the ECO revision from its
                          final database, with its own final stage, GDS and views
-                         (eco6: 33 min)
+                         (r22: 41 min for the ECO's stages)
 ``make signoff-run``     ``signoff run signoff/haarlem_dfe.toml`` on the base
-                         revision, both modes, three corners (r18: 1 h 11 min)
-``make eco-signoff-run`` the ECO revision's stages if they are out of date, then
-                         ``signoff run signoff/haarlem_dfe_eco.toml`` (eco6: 1 h 40 min)
+                         revision, both modes, three corners (r22: 1 h 17 min)
+``make eco-signoff-run`` the ECO revision's stages, then ``signoff run
+                         signoff/haarlem_dfe_eco.toml`` (r22: 1 h 8 min for the
+                         sign-off)
 ``make signoff``         both revisions from an empty build folder: ``make final``, then
                          the base's sign-off, the project's own checks and the ECO
-                         revision with its sign-off side by side, with the figures
-                         recorded in ``runs/signoff.csv``
+                         revision with its sign-off side by side, then the ECO's own
+                         checks, with the figures recorded in ``runs/signoff.csv``
+                         (r22: 3 h 52 min)
+``make release``         on the build of a recorded ``make signoff``, both sign-offs
+                         again with the release bars (``--release``) into
+                         ``build/release``, then ``make handoff`` with those verdicts
+                         and ``make handoff-check``
+``make handoff``         the hand-off views of both revisions into ``build/handoff``
+``make handoff-check``   reads the hand-off views back and compares them with the
+                         block
 ======================== =============================================================
 
-``make signoff`` needs the machine to itself. In r18 a trial run beside it
-took the memory that the ECO's sign-off needed, the kernel stopped that
-sign-off, and it was run again with ``make eco-signoff-run`` (run record r18).
-``make handoff`` writes the GDS, the LEF abstract, Liberty for the slow and
-fast corners, the netlist, a SPEF for each corner, an SDC for each mode and a
-manifest for both revisions, from their final databases.
+``make signoff`` ends with status 2 on r22's build, because the two own
+checks in the section Open items fail, although both sign-offs pass.
+``make release`` builds nothing, so a missing database fails it. ``make
+signoff`` needs the machine to itself. r22 ran alone, and its largest process
+took 11.4 GB. In r18 a trial run beside it took the memory that the ECO's
+sign-off needed, the kernel stopped that sign-off, and it had to be run again
+(run record r18).
 
 Views
 -----
@@ -363,23 +412,44 @@ Views
 the netlist (``6_final.v``), the DEF (``6_final.def``), a SPEF for the slow
 and the fast corner and the GDS (``6_final.gds``) into each revision's build
 folder. ``flow/views.tcl`` also writes a Liberty model and a LEF abstract
-there, but those are working files: on r18 the Liberty left out the block's
-timing derates (its arcs were up to 376 ps optimistic for the top) and the
-LEF blocked the notch and TopMetal2. The views for the chip are the ones that
-``make handoff`` writes (run record r18 hand-off views).
+there, but those are working files. On r18 the Liberty left out the block's
+timing derates (its arcs were up to 376 ps optimistic for the top) and the LEF
+blocked the notch and TopMetal2, and r22's flow abstract is the same file as
+r18's. The views for the chip are the ones that ``make handoff`` writes (run
+record r18 hand-off views).
 
 ``make handoff`` gathers the views of each revision in ``build/handoff/base``
-and ``build/handoff/eco``, and each folder holds a ``MANIFEST.json``. It names
-the revision, the commit of the checkout that wrote it (``git_commit``, with
-``git_clean`` false for a checkout with local changes), the sha256 of the final
-database, and the sign-off verdict read from the revision's ``report.json``,
-which is ``none`` when there is no report. ``judged_this_database`` is true
-only when that report judged the same database and GDS. The ``files`` list
-gives each file's name, view, corner or mode, size in bytes and sha256. Each
-corner has a late Liberty model for setup and an early one
-(``*_early.lib``) to be read with ``read_liberty -min`` for hold. Their arcs
+and ``build/handoff/eco``: the GDS, the LEF abstract, the netlist, a SPEF and a
+late and an early Liberty model for the slow and the fast corner, an SDC for
+each mode and a ``MANIFEST.json``. The manifest names the revision, the commit
+of the checkout that wrote it (``git_commit``, with ``git_clean`` false for a
+checkout with local changes), the sha256 of the final database, and the
+sign-off verdict read from the revision's ``report.json``, which is ``none``
+when there is no report. ``judged_this_database`` is true only when that
+report judged the same database and GDS. The ``files`` list gives each file's
+name, view, corner or mode, size in bytes and sha256. For release 1.0,
+``make release`` writes them with the verdicts of its own sign-offs.
+
+The late Liberty model of each corner is for setup, and the early one
+(``*_early.lib``) is read with ``read_liberty -min`` for hold. Their arcs
 already include the block's timing derates, so the top level must not derate
 the block's instance again. The LEF's obstructions follow the L and leave
-TopMetal2 free. There is no typical-corner view, and the Liberty models are
-for the functional mode. ``make handoff-check`` reads the views back and
-compares them with the block (run record r18 hand-off views).
+TopMetal2 free. There is no typical-corner view, because the flow writes no
+typical SPEF, and the Liberty models are for the functional mode. Shift
+timing at the top level rests on the shift SDC and the netlist.
+
+``make handoff-check`` reads the views back as the chip team will and compares
+them with the block. The Liberty is read in a top level that holds one
+instance of the block, and its clock insertion, port checks and clock to
+output delays are compared with the block's own timing at the same corner,
+with a tolerance of 3 ps. The LEF's pins and obstructions are compared with
+the GDS in KLayout.
+
+The hand-off views of r22 are not yet read back, because r22's release run
+has not ended. The last figures are those of r18's views (run record r18
+hand-off views). There every one of the 964 figures of each revision and
+corner agreed within 0.17 ps, all 327 rectangles of the 255 LEF pins matched
+pin shapes of the GDS on the same layers and places, and no obstruction lay
+outside the L or on TopMetal2. r18's clk_core insertion in the models was
+3.038 to 4.293 ns (rising, slow corner), from the earliest to the latest
+register.
