@@ -56,16 +56,17 @@ sign-off verdict                 PASS (29 checks)      PASS (30 checks)
 Each hold slack includes its revision's own hold uncertainty. The hold
 buffers are counted by the project's own checks (``make check-hold-share``
 and ``make eco-check-hold-share``) as a share of the standard-cell area,
-against the specification's 8%. The
-specification allows the ECO at most 1,200 added cells and at most 2% of the
-instances moved. The ECO moved 59 of the base revision's 113,470 cells and
-SRAMs (fillers and antenna diodes aside), about 0.05%, and each of them was
-also resized. Of the added cells, 224 are buffers at SRAM pins for the
-0.8 ns limit and 26 are hold delay cells.
+against the specification's 8%. The specification allows the ECO at most
+1,200 added cells and at most 2% of the instances moved. The ECO moved 59 of
+the base revision's 113,470 cells and SRAMs (fillers and antenna diodes
+aside), about 0.05%, and each of them was also resized. Of the added cells,
+224 are buffers at SRAM pins for the 0.8 ns limit and 26 are hold delay
+cells.
 
 The clock tree keeps its cells, places and pins, but the ECO's detailed route
 gave 26 of its nets other wires (run record r22). This moves clk_core's mean
-arrival by at most 0.17 ps, which the insertion delays below show.
+arrival by at most 0.17 ps, too little to show in the insertion delays
+below.
 
 Pins
 ----
@@ -205,10 +206,10 @@ The figures are the worst slack of the paths that start at an input of the
 group or end at an output of it, read from the timing reports of r22's two
 sign-offs. The ECO's hold figures include its extra 20 ps of hold
 uncertainty, which accounts for most of their drop from the base's. Only
-scan_in gains, from the ECO's hold buffers on scan paths. The
-smallest port slack is the hold of scan_in[6] at the fast corner in the base
-revision (+0.072 ns), and the hold of reg_wdata[21] at the fast corner in the
-ECO revision (+0.092 ns).
+scan_in gains, from the ECO's hold buffers on scan paths. The smallest port
+slack is the hold of scan_in[6] at the fast corner in the base revision
+(+0.072 ns), and the hold of reg_wdata[21] at the fast corner in the ECO
+revision (+0.092 ns).
 
 Resets
 ------
@@ -339,18 +340,19 @@ runs beside the sign-off, still fail, and each stands in ``signoff/pending``:
   slow corner it is 3 fs better, and the total negative slack is 0 in both
   revisions. On the worst fast path, from dec_ready to dec_soft[27], the data
   cells are the same in both revisions. Its input delay hangs on the register
-  nearest clk_core's mean arrival. The ECO's rewiring of 26 clock nets moved
-  that mean by 0.08 ps at the fast corner, and the nearest register became
-  one that is clocked 0.8 ps later, so the data arrives 0.8 ps later. The
-  capture clock arrives 0.8 ps earlier (run record r22). Holding the clock
+  nearest clk_core's mean arrival. After the ECO's route, which gave 26 clock
+  nets other wires, that mean lies 0.08 ps later at the fast corner, and the
+  nearest register is now one that is clocked 0.8 ps later, so the data
+  arrives 0.8 ps later. The capture clock arrives 0.8 ps earlier (run record
+  r22). Holding the clock
   nets' wires in the ECO's route is the fix, and it has not been made.
 
 Some checks hold only in part:
 
 - The comparison of the final netlist with the RTL is not a full proof in
   either revision. 1,070 of 39,199 compare points rest on 64 random runs of
-  20,000 cycles, and the comparison holds scan_en and scan_mode at 0. The
-  scan paths are covered by the scan shift simulation above.
+  20,000 cycles, and the comparison holds scan_en and scan_mode at 0. Only
+  the scan shift simulation above exercises the shift paths.
 - DRC and LVS treat the SRAMs as black boxes (the kit's layouts are not
   checked inside), and DRC did not check density.
 - The hand-off views have no typical corner, and the Liberty models are for
