@@ -16,10 +16,12 @@ extended-temperature stepping and keeps its outline, pins, supply straps and
 clock tree, so the chip can take either one without a change to its
 floorplan. Release 1.0 of the block is run r22, ``make signoff`` in a clean
 clone at commit d3f9972, which built both revisions from an empty build
-folder. Both are signed off (SIGNOFF PASS). Below they are called base (r22)
-and ECO (r22), and every figure comes from r22's sign-off reports unless it
-names another run. The project's own checks still hold two misses, which the
-section Open items explains.
+folder. Both are signed off (SIGNOFF PASS). r22's release run (``make
+release`` on the same build) passed both again with the release bars and
+wrote and read back the hand-off views. Below the revisions are called base
+(r22) and ECO (r22), and every figure comes from r22's sign-off reports
+unless it names r22's release run or another run. The project's own checks
+still hold two misses, which the section Open items explains.
 
 Revisions
 ---------
@@ -355,6 +357,10 @@ Some checks hold only in part:
   the scan shift simulation above exercises the shift paths.
 - DRC and LVS treat the SRAMs as black boxes (the kit's layouts are not
   checked inside), and DRC did not check density.
+- r22's release sign-offs ran 590 of the kit's DRC rules and left out its
+  extra rules, as the sign-off does for a release of over 10,000 cells. r22's
+  sign-offs ran all 862 rules on the same GDS of each revision, with no
+  violation.
 - The hand-off views have no typical corner, and the Liberty models are for
   the functional mode only (section Views).
 - ``design.json`` still declares a claimed 144 cycles a symbol, the figure
@@ -393,7 +399,9 @@ target                   what it does
 ``make release``         on the build of a recorded ``make signoff``, both sign-offs
                          again with the release bars (``--release``) into
                          ``build/release``, then ``make handoff`` with those verdicts
-                         and ``make handoff-check``
+                         and ``make handoff-check`` (r22's release run: 27 and 26 min
+                         for the sign-offs, 5 min a revision for the views and 5 min
+                         for their check)
 ``make handoff``         the hand-off views of both revisions into ``build/handoff``
 ``make handoff-check``   reads the hand-off views back and compares them with the
                          block
@@ -401,11 +409,14 @@ target                   what it does
 
 ``make signoff`` ends with status 2 on r22's build, because the two own
 checks in the section Open items fail, although both sign-offs pass.
-``make release`` builds nothing, so a missing database fails it. ``make
-signoff`` needs the machine to itself. r22 ran alone, and its largest process
-took 11.4 GB. In r18 a trial run beside it took the memory that the ECO's
-sign-off needed, the kernel stopped that sign-off, and it had to be run again
-(run record r18).
+``make release`` builds nothing, so a missing database fails it. Both targets
+need the machine to themselves. r22 ran alone, and its largest process took
+11.4 GB. In r18 a trial run beside ``make signoff`` took the memory that the
+ECO's sign-off needed, the kernel stopped that sign-off, and it had to be run
+again (run record r18). In r22's release run the ECO's release sign-off was
+killed beside the base's, so it was run again alone (``make
+release-signoff-eco``), and the views and their check were then made with
+``make handoff`` for each revision and ``make handoff-check``.
 
 Views
 -----
@@ -447,11 +458,48 @@ output delays are compared with the block's own timing at the same corner,
 with a tolerance of 3 ps. The LEF's pins and obstructions are compared with
 the GDS in KLayout.
 
-The hand-off views of r22 are not yet read back, because r22's release run
-has not ended. The last figures are those of r18's views (run record r18
-hand-off views). There every one of the 964 figures of each revision and
-corner agreed within 0.17 ps, all 327 rectangles of the 255 LEF pins matched
-pin shapes of the GDS on the same layers and places, and no obstruction lay
-outside the L or on TopMetal2. r18's clk_core insertion in the models was
-3.038 to 4.293 ns (rising, slow corner), from the earliest to the latest
-register.
+In r22's release run both sign-offs passed again with the release bars, the
+base revision with 30 checks and the ECO revision with 31, and every figure
+they recorded in r22 was measured again within its tolerance. Both manifests
+give the verdict PASS with ``judged_this_database`` true, and name commit
+6464543 with a clean checkout. ``make handoff-check`` then passed on both
+revisions. Each of the 964 timing figures of each revision and corner agreed
+with the block's own timing within 0.17 ps:
+
+=============================== ===== ====== ====== ====== ======
+figure                          count base   base   ECO    ECO
+                                      slow   fast   slow   fast
+=============================== ===== ====== ====== ====== ======
+clock insertion, early and late 8     0.00   0.00   0.00   0.00
+input setup                     282   0.01   0.01   0.01   0.01
+input hold                      314   0.01   0.01   0.01   0.01
+clock to output, late and early 360   0.17   0.04   0.17   0.05
+=============================== ===== ====== ====== ====== ======
+
+The table gives the largest difference of either sign, in ps, between the
+model read back and the block. The clock-to-output figures differ most
+because OpenSTA interpolates the delay table at the output pin's own load.
+The clock insertion that the models state, from the earliest to the latest
+clock pin with the block's derates, is 3.063 to 4.314 ns for clk_core
+(rising edge, slow corner) and 1.270 to 1.861 ns at the fast corner, and
+0.865 to 1.072 ns for clk_reg at the slow corner, in the base revision. The
+ECO revision's figures lie within 3 ps of these.
+
+In both revisions the GDS's top cell is haarlem_dfe with a bounding box of
+2796.96 by 1757.7 um, and its outline is the L with the notch's inner corner
+at (1824.96, 975.24). All 327 rectangles of the 255 LEF pins match pin
+shapes of the GDS on the same layers and places. Every shape drawn on Metal1
+to TopMetal1 lies under an obstruction or pin of the LEF, no obstruction lies
+outside the L, and the LEF has nothing on TopMetal2. The obstructions on
+GatPoly and on the LOCKED and OVERLAP layers are not compared with the GDS.
+
+=========== ================== ==================
+layer       base, drawn um2    ECO, drawn um2
+=========== ================== ==================
+Metal1      1,189,095          1,190,590
+Metal2      529,444            530,485
+Metal3      711,424            713,372
+Metal4      473,358            473,149
+Metal5      309,043            307,405
+TopMetal1   473,090            473,090
+=========== ================== ==================
