@@ -266,7 +266,7 @@ held 10.5 GB), because the two sign-offs at 7 jobs each needed more than the
 machine's 47 GB at the same time. make went on to the hand-off views, and
 was stopped by hand. The ECO's release sign-off was then run alone
 (``make release-signoff-eco RELEASE_JOBS=8``), beside ``make handoff`` of
-the base revision:
+the base revision::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  design, size, bench, structure, antenna, placement, coverage, grid,
@@ -280,6 +280,33 @@ the base revision:
 It started at 13:38 and ended at 14:03 (25 minutes with the machine to
 itself but for the hand-off views). Both revisions of release 1.0 are
 SIGNOFF PASS with the release bars.
+
+The release runs' drc check ran 590 KLayout rules where r22's sign-offs ran
+862, and noted ``the kit's extra rules were not run: this is a release of
+over 10,000 cells``; the 862 rules passed on the same GDS in r22's own
+sign-offs. Both noted that density was not checked.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_SIGNOFF=build/release`` was run for each revision
+(``HANDOFF_REVISIONS=base`` beside the ECO's release sign-off, then
+``HANDOFF_REVISIONS=eco``), both exit 0, and then ``make -k handoff-check``
+on both (exit 0)::
+
+    LAYOUT PASS: base: pins and obstructions of the LEF agree with the GDS
+    LAYOUT PASS: eco: pins and obstructions of the LEF agree with the GDS
+    TIMING PASS: base slow: 964 figures within 3 ps
+    TIMING PASS: base fast: 964 figures within 3 ps
+    TIMING PASS: eco slow: 964 figures within 3 ps
+    TIMING PASS: eco fast: 964 figures within 3 ps
+
+The layout check leaves the LEF's obstructions on GatPoly, LOCKED,
+LOCKED1, LOCKED2 and OVERLAP unchecked (not metal layers of the kit's
+stream map). Each manifest names commit 6464543 (clean checkout), the
+database's checksum and the release report, with verdict PASS. The views
+have no typical corner, and the Liberty models are for the functional mode
+only.
 
 ``make release`` runs the two release sign-offs one after the other since
 this run (``RELEASE_JOBS`` 8 each).
