@@ -65,8 +65,9 @@ aside), about 0.05%, and each of them was also resized. Of the added cells,
 224 are buffers at SRAM pins for the 0.8 ns limit and 26 are hold delay
 cells.
 
-The clock tree keeps its cells, places and pins, but the ECO's detailed route
-gave 26 of its nets other wires (run record r22). This moves clk_core's mean
+The clock tree keeps its cells, places and pins, but 26 of its nets are
+routed again, because the ECO resized or moved registers on them (run
+record r22). This moves clk_core's mean
 arrival by at most 0.17 ps, too little to show in the insertion delays
 below.
 
@@ -342,12 +343,13 @@ runs beside the sign-off, still fail, and each stands in ``signoff/pending``:
   slow corner it is 3 fs better, and the total negative slack is 0 in both
   revisions. On the worst fast path, from dec_ready to dec_soft[27], the data
   cells are the same in both revisions. Its input delay hangs on the register
-  nearest clk_core's mean arrival. After the ECO's route, which gave 26 clock
-  nets other wires, that mean lies 0.08 ps later at the fast corner, and the
+  nearest clk_core's mean arrival. After the ECO, which routed 26 clock
+  nets again, that mean lies 0.08 ps later at the fast corner, and the
   nearest register is now one that is clocked 0.8 ps later, so the data
   arrives 0.8 ps later. The capture clock arrives 0.8 ps earlier (run record
-  r22). Holding the clock
-  nets' wires in the ECO's route is the fix, and it has not been made.
+  r22). Keeping the ECO's
+  sizing and placement off the clock sinks is the fix, and it has not been
+  made.
 
 Some checks hold only in part:
 

@@ -194,10 +194,10 @@ Two misses, each on a pending row:
   clock arrives 0.8 ps earlier (8.8483 ns and 8.8475 ns). The frozen clock nets carry other loads after the ECO
   (``clkbuf_1_1_1_clk_core`` 200.7 fF in the block, 202.6 fF after the ECO,
   fast corner), and the ECO report counts 26 clock nets among the 823 of
-  the block's nets that the ECO's detailed route gave other wires. So the
-  ECO's route does change the frozen tree's wires, although sign-off's
-  frozen check (cells, places, pins) passes; holding the clock nets' wires
-  in the ECO's route is the fix not yet made.
+  the block's nets that the ECO gave other wires. So the ECO does change
+  the frozen tree's wires, although sign-off's frozen check (cells, places,
+  pins) passes. Trial t23 below shows that these are the clock nets whose
+  sinks the ECO resized or moved.
 
 Worst paths
 -----------
@@ -310,3 +310,21 @@ only.
 
 ``make release`` runs the two release sign-offs one after the other since
 this run (``RELEASE_JOBS`` 8 each).
+
+Trial t23: holding the clock wires in the ECO's route
+-----------------------------------------------------
+
+After the release, a trial copy of the ECO script marked every routed clock
+net FIXED for the ECO's detailed routes (3,489 of 3,523 clock nets; the rest
+had no wire after the ECO's changes) and gave them back as ROUTED after
+each, on a copy of r22's base database (8 threads, beside the hand-off
+checks). A first try stopped in the antenna check, which cannot read FIXED
+wires (``[ERROR ANT-0016] Cannot create wire for net
+clock_port_net_clk_core60913``), so the second try released them before
+each check. ``make eco-report`` on the trial's final database printed the
+same figures as r22's ECO, 26 clock nets among 823 rerouted nets included.
+So the router does not rip up held clock wires, and the 26 are clock nets
+whose pin lists the ECO changed (a sink resized or moved), whose wires
+``eco/eco.tcl`` clears for the incremental route. The change was not kept.
+Keeping the ECO's sizing and placement off the clock sinks, or routing only
+the moved pins' stubs, is the next step; no sign-off was run on the trial.
