@@ -46,6 +46,7 @@ tf    trunk trial, CTS      -0.102    -0.264     met      n/a        n/a    2.40
 tf    routed, sign-off part +0.062    0          +0.032   0          0      1.90    r21_clock_trunk_trim.rst
 r22   make signoff, clean   +0.015    0          +0.024   0          0      1.96    r22_release.rst
 r22e  ECO on r22, sign-off  +0.015    0          +0.062   0          0      1.96    r22_release.rst
+t23   ECO trial, held wires n/a       n/a        n/a      n/a        0      1.96    r22_release.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -84,3 +85,5 @@ build: both sign-offs SIGNOFF PASS; its row gives its own sign-off's figures
 (hold at the fast corner). r22e is the ECO revision that r22's ECO step
 built, with its own sign-off's figures (hold with the ECO's 60 ps of
 uncertainty).
+t23 is a trial of the ECO on r22's base with the clock wires held in its
+routes; it was judged by ``make eco-report`` alone (no sign-off run).
