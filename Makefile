@@ -15,7 +15,7 @@ CLOCK_GATE_TARGET ?= 0.15
 # The buffer beside each clock port, which drives the wire to the tree's root
 CLOCK_PORT_CELL   ?= sg13g2_buf_16
 
-# The ECO revision (specification, section ECO) builds with its own constraints
+# The ECO revision (specification, section ECO revision) builds with its own constraints
 # and finishes the stage that eco/eco.tcl writes
 ifeq ($(ECO),1)
 SDC_FILE    = constraints/haarlem_dfe_eco.sdc

@@ -89,7 +89,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_symbol",
-    "claimed": 144
+    "claimed": 212
   },
   "lineage": {
     "kind": "own",

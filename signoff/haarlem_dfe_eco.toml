@@ -1,4 +1,4 @@
-# Sign-off of the extended-temperature revision (specification, section ECO):
+# Sign-off of the extended-temperature revision (specification, section ECO revision):
 # the block's limits, the ECO's constraints, and the frozen block's final
 # database as the start of the [frozen] comparison. eco/eco.tcl makes this revision from that database.
 include = "signoff/haarlem_dfe.limits.toml"
@@ -31,12 +31,12 @@ reason = "the ECO of the extended-temperature revision adds and resizes cells on
 # (constraints/haarlem_dfe_eco.sdc) carry both, and the timing and electrical
 # checks read them from there.
 
-# At most 1,200 added cells (specification, section ECO)
+# At most 1,200 added cells (specification, section ECO revision)
 [[goal]]
 figure = "cells_added"
 max = 1200
 
-# At most 2% of the frozen block's instances moved (specification, section ECO).
+# At most 2% of the frozen block's instances moved (specification, section ECO revision).
 # The r18 frozen database holds 113,375 instances that cells_moved compares:
 # 113,368 standard cells and the 7 SRAMs. Its 166,058 fillers and 2,139
 # antenna diodes are left out, as cells_moved leaves them out, because they
