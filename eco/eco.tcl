@@ -54,7 +54,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-pin_access
+# No pin_access here: the detailed router keeps the design that pin_access
+# reads, and would then not see the clock wires held FIXED below.
 global_route -congestion_iterations 100
 global_route -start_incremental
 
@@ -68,7 +69,11 @@ read_parasitics
 # port budgets hang on the register nearest the mean arrival).
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_* */sg13g2_dfrbpq_*}]
-buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) $::env(ECO_SRAM_OUTPUT_SPAN) $::env(PORT_BUFFER_CELL)
+# SRAM inputs only: the outputs already drive the block's buffers at their
+# pins. The span that buffer_sram_pins measures counts the SRAM's own centre,
+# so a second call would buffer every output far from it again (224 outputs
+# in the first ECO).
+buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) Inf $::env(PORT_BUFFER_CELL)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -124,12 +129,13 @@ filler_placement $fill_cells
 global_connect
 
 # Frozen clock wires
-# The detailed router rips up and reroutes wires next to its new ones, clock
-# wires among them (26 clock nets in the first ECO), unless their paths are
-# marked FIXED. The mark lives in the wire's own encoding, not in the net's
-# wire type, so the wires are written again with it, and written back as
-# ROUTED after each route because the antenna check cannot read FIXED wires.
-# A clock net that gains a pin (an antenna diode) is routed as usual.
+# The detailed router reroutes parts of held clock nets near its new wires
+# (pin connections of 18 to 26 clock nets in the first ECOs) unless their
+# paths are marked FIXED. The mark lives in the wire's own encoding, not in
+# the net's wire type, so the wires are written again with it, and written
+# back as ROUTED after each route because the antenna check cannot read
+# FIXED wires. A clock net that gains a pin (an antenna diode) is routed as
+# usual.
 proc set_wire_type {net type} {
     set wire [$net getWire]
     set decoder [odb::dbWireDecoder]
