@@ -54,8 +54,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-# No pin_access here: the detailed router keeps the design that pin_access
-# reads, and would then not see the clock wires held FIXED below.
+pin_access
 global_route -congestion_iterations 100
 global_route -start_incremental
 
@@ -72,7 +71,7 @@ set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_* */sg13g2_dfrbpq_*}]
 # SRAM inputs only: the outputs already drive the block's buffers at their
 # pins. The span that buffer_sram_pins measures counts the SRAM's own centre,
 # so a second call would buffer every output far from it again (224 outputs
-# in the first ECO).
+# in the first ECOs).
 buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) Inf $::env(PORT_BUFFER_CELL)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -127,130 +126,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 filler_placement $fill_cells
 global_connect
-
-# Frozen clock wires
-# The detailed router reroutes parts of held clock nets near its new wires
-# (pin connections of 18 to 26 clock nets in the first ECOs) unless their
-# paths are marked FIXED. The mark lives in the wire's own encoding, not in
-# the net's wire type, so the wires are written again with it, and written
-# back as ROUTED after each route because the antenna check cannot read
-# FIXED wires. A clock net that gains a pin (an antenna diode) is routed as
-# usual.
-proc set_wire_type {net type} {
-    set wire [$net getWire]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set steps {}
-    set opcode [$decoder next]
-    while {$opcode != $odb::dbWireDecoder_END_DECODE} {
-        switch -- $opcode \
-            $odb::dbWireDecoder_PATH {
-                set rule [expr {[$decoder peek] == $odb::dbWireDecoder_RULE ? [$decoder getRule] : "NULL"}]
-                lappend steps [list path [$decoder getLayer] $rule]
-            } \
-            $odb::dbWireDecoder_JUNCTION {
-                set rule [expr {[$decoder peek] == $odb::dbWireDecoder_RULE ? [$decoder getRule] : "NULL"}]
-                lappend steps [list junction [$decoder getJunctionValue] $rule]
-            } \
-            $odb::dbWireDecoder_POINT {
-                lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
-            } \
-            $odb::dbWireDecoder_POINT_EXT {
-                lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
-            } \
-            $odb::dbWireDecoder_VIA {
-                lappend steps [list via [$decoder getJunctionId] [$decoder getVia]]
-            } \
-            $odb::dbWireDecoder_TECH_VIA {
-                lappend steps [list techvia [$decoder getJunctionId] [$decoder getTechVia]]
-            } \
-            $odb::dbWireDecoder_RECT {
-                # getRect cannot be called from Tcl: the four offsets follow
-                # the opcode in the wire's own data
-                set index [$decoder getJunctionId]
-                set offsets {}
-                for {set i $index} {$i < $index + 4} {incr i} {
-                    lappend offsets [$wire getData $i]
-                }
-                lappend steps [list rect {*}$offsets]
-            } \
-            $odb::dbWireDecoder_ITERM {
-                lappend steps [list iterm [$decoder getITerm]]
-            } \
-            $odb::dbWireDecoder_BTERM {
-                lappend steps [list bterm [$decoder getBTerm]]
-            } \
-            $odb::dbWireDecoder_RULE {
-            } \
-            default {
-                error "eco: wire of [$net getName] has opcode $opcode"
-            }
-        set opcode [$decoder next]
-    }
-
-    odb::dbWire_destroy $wire
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set junctions [dict create]
-    foreach step $steps {
-        set values [lassign $step kind]
-        switch -- $kind {
-            path - junction {
-                lassign $values start rule
-                if {$kind eq "junction"} {
-                    set start [dict get $junctions $start]
-                }
-                if {$rule eq "NULL"} {
-                    $encoder newPath $start $type
-                } else {
-                    $encoder newPath $start $type $rule
-                }
-            }
-            point {
-                dict set junctions [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]
-            }
-            via {
-                dict set junctions [lindex $values 0] [$encoder addVia [lindex $values 1]]
-            }
-            techvia {
-                dict set junctions [lindex $values 0] [$encoder addTechVia [lindex $values 1]]
-            }
-            rect {
-                $encoder addRect {*}$values
-            }
-            iterm {
-                $encoder addITerm [lindex $values 0]
-            }
-            bterm {
-                $encoder addBTerm [lindex $values 0]
-            }
-        }
-    }
-    $encoder end
-}
-
-set clock_wires [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        dict set clock_wires [$net getName] [llength [$net getITerms]]
-    }
-}
-proc hold_clock_wires {type} {
-    set held 0
-    dict for {name pins} $::clock_wires {
-        set net [$::block findNet $name]
-        if {[llength [$net getITerms]] == $pins && [$net getWire] ne "NULL"} {
-            set_wire_type $net $type
-            incr held
-        }
-    }
-    puts "eco: $held clock nets [expr {$type eq {FIXED} ? {held} : {released}}]"
-}
-
-hold_clock_wires FIXED
 detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
-hold_clock_wires ROUTED
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas -report_file $build/5_eco_antennas.rpt] == 0} {
         break
@@ -260,9 +136,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    hold_clock_wires FIXED
     detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
-    hold_clock_wires ROUTED
 }
 set antenna_violations [check_antennas -report_file $build/5_eco_antennas.rpt]
 check_placement -verbose
