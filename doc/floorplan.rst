@@ -254,7 +254,22 @@ ECO_BASE=<frozen variant>``), with ``constraints/haarlem_dfe_eco.sdc``: the
 block's constraints with 60 ps of hold uncertainty and a transition limit of
 0.8 ns. The clock tree, the SRAMs and the pins are left alone: the script
 repairs slew, hold and setup, which only adds and resizes cells, and only new
-and resized cells are placed. Its sign-off configuration is
+and resized cells are placed. Registers keep their cells, because a resized
+register changes the load and the wire of its clock net. SRAM inputs get a
+buffer where their slew is over the limit, but SRAM outputs are not buffered
+again: the clock-tree stage already put a buffer beside every SRAM output
+whose net spans more than 150 um, and ``buffer_sram_pins`` measures that span
+from the SRAM's centre, so a second call buffered each of those outputs once
+more (224 of the first ECOs' 257 added cells, run record r24).
+
+The frozen tree's arrivals still move by a few picoseconds, because the
+wires that the ECO routes couple to the clock wires beside them. The port
+budgets count from the register nearest clk_core's mean arrival, and several
+of ``u_filter.g_tap[12]``'s registers lie within a picosecond of it, so the
+ECO's slack on port paths at the typical and fast corners can differ from
+the block's by a picosecond or two (run record r24).
+
+Its sign-off configuration is
 ``signoff/haarlem_dfe_eco.toml``, with the block's limits, the ECO's
 constraints, a ``[frozen]`` table against the frozen block's final database
 and goals of at most 1,200 added cells and 2,267 moved ones (2% of the

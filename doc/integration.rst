@@ -23,6 +23,13 @@ wrote and read back the hand-off views. Below the revisions are called base
 unless it names r22's release run or another run. The project's own checks
 still hold two misses, which the section Open items explains.
 
+After release 1.0 the ECO script was changed so that it no longer buffers
+the SRAM outputs a second time and leaves the registers' cells alone. Its
+revision on the same base, r24e2 (run record r24), adds 33 cells where
+r22's ECO added 256, and keeps the outline, pins and clock tree as
+before (its sign-off's frozen check). It has had no release run, and no hand-off views were written for
+it, so the views and figures below stay those of release 1.0.
+
 Revisions
 ---------
 
@@ -365,10 +372,10 @@ Some checks hold only in part:
   violation.
 - The hand-off views have no typical corner, and the Liberty models are for
   the functional mode only (section Views).
-- ``design.json`` still declares a claimed 144 cycles a symbol, the figure
-  for three lanes. The sign-off notes that claim and does not judge it. The
-  block has two lanes, and r22's 205.72 cycles a symbol meet the locked goal
-  of 212.
+- r22's ``design.json`` declared a claimed 144 cycles a symbol, the figure
+  for three lanes, which the sign-off noted and did not judge. It declares
+  212 since run r24. The block has two lanes, and r22's 205.72 cycles a
+  symbol meet the locked goal of 212.
 
 Rebuilding
 ----------

@@ -5,7 +5,9 @@ The extended-temperature revision of Haarlem-DFE is the frozen block with
 60 ps of hold uncertainty and a transition limit of 0.8 ns. ``eco.tcl`` makes
 it on the frozen block's final database (``make eco``): it adds and resizes
 buffers and delay cells, and places and routes only what it changed. The
-clock tree, the SRAMs and the pins stay where the frozen block has them.
+clock tree, the SRAMs and the pins stay where the frozen block has them, and
+the registers keep their cells (*Haarlem-DFE floorplan and clocking*,
+section ECO revision).
 
 The revision needs no change of the RTL or of the testbench. Its netlist is
 proved against the frozen RTL by its own sign-off run (``make

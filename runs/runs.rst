@@ -47,6 +47,14 @@ tf    routed, sign-off part +0.062    0          +0.032   0          0      1.90
 r22   make signoff, clean   +0.015    0          +0.024   0          0      1.96    r22_release.rst
 r22e  ECO on r22, sign-off  +0.015    0          +0.062   0          0      1.96    r22_release.rst
 t23   ECO trial, held wires n/a       n/a        n/a      n/a        0      1.96    r22_release.rst
+r24   make signoff, clean   +0.015    0          +0.024   0          0      1.96    r24_make_signoff.rst
+r24x  ECO in r24, sign-off  +0.015    0          +0.062   0          0      1.96    r24_make_signoff.rst
+t24   ECO trial (as r24x)   +0.015    0          +0.062   0          0      1.96    r24_make_signoff.rst
+t25   ECO trial, nets held  n/a       n/a        n/a      n/a        0      1.96    r24_make_signoff.rst
+t26   ECO trial, keep-away  n/a       n/a        n/a      n/a        0      1.96    r24_make_signoff.rst
+t27   ECO trial (stopped)   n/a       n/a        n/a      n/a        24034  n/a     r24_make_signoff.rst
+r24e  ECO, clock wires held +0.015    0          +0.061   0          1      1.96    r24_make_signoff.rst
+r24e2 ECO of record         +0.015    0          +0.061   0          0      1.96    r24_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -87,3 +95,14 @@ built, with its own sign-off's figures (hold with the ECO's 60 ps of
 uncertainty).
 t23 is a trial of the ECO on r22's base with the clock wires held in its
 routes; it was judged by ``make eco-report`` alone (no sign-off run).
+r24 is ``make signoff`` from a clean clone at commit 2484b4f; its block
+equals r22's, and its row gives its sign-off's figures. r24x is the ECO
+revision that r24's ECO step built, with its own sign-off's figures. t24 to
+t27 are ECO trials on r22's block (equal to r24's): t24's row gives
+``--only slack,clocks`` figures, t25 and t26 gave the same final DEF as
+t24, and t27's DRC column is the router's marker count when it was stopped.
+r24e and r24e2 are the ECO made again on r24's block with commits e248d87
+and 1dbe814. r24e's row gives its sign-off's timing reports (the run was
+stopped in drc) and the short that its routing check found; r24e2's row
+gives its own finished sign-off's figures (hold with the ECO's 60 ps of
+uncertainty).

@@ -14,16 +14,16 @@ haarlem_dfe-base,synth_cells,82859
 haarlem_dfe-base,timed_endpoints,54770
 haarlem_dfe-base,wire_length_um,5.66748e+06
 haarlem_dfe_eco-eco,bench_cycles_per_symbol,205.72
-haarlem_dfe_eco-eco,cell_area_um2,1.9607e+06
+haarlem_dfe_eco-eco,cell_area_um2,1.95681e+06
 haarlem_dfe_eco-eco,core_area_um2,4.8178e+06
 haarlem_dfe_eco-eco,die_area_um2,4.91622e+06
 haarlem_dfe_eco-eco,excepted_endpoints,5432
 haarlem_dfe_eco-eco,exceptions,12
-haarlem_dfe_eco-eco,hold_slack_ns,0.061854
+haarlem_dfe_eco-eco,hold_slack_ns,0.061119
 haarlem_dfe_eco-eco,max_delays_ns,7.272
 haarlem_dfe_eco-eco,period_ns,7.272
-haarlem_dfe_eco-eco,power_mw,119.177
-haarlem_dfe_eco-eco,setup_slack_ns,0.015223
+haarlem_dfe_eco-eco,power_mw,119.114
+haarlem_dfe_eco-eco,setup_slack_ns,0.015233
 haarlem_dfe_eco-eco,synth_cells,82859
 haarlem_dfe_eco-eco,timed_endpoints,54770
-haarlem_dfe_eco-eco,wire_length_um,5.673e+06
+haarlem_dfe_eco-eco,wire_length_um,5.66887e+06
