@@ -208,9 +208,15 @@ proc report_clock_levels {} {
 clock_route
 report_clock_route "first route:"
 
+# The trim holds leaf nets to 0.8 of CLOCK_PIN_SLEW on global routes, so that
+# their detailed routes stay under the limit at which the repair after routing
+# splits a leaf: in trial f (run record r21), held to the limit itself, seven
+# leaves were split there with 19 buffers, after the trim.
+set trim_leaf_slew [expr {0.8 * $::env(CLOCK_PIN_SLEW)}]
+
 # Leaf nets whose routes give a register or SRAM clock pin a slow edge get a
 # buffer beside each group of their loads, as after the tree
-set slow_leaves [slow_clock_leaves $::env(CLOCK_PIN_SLEW) 1]
+set slow_leaves [slow_clock_leaves $trim_leaf_slew 1]
 estimate_parasitics -placement
 buffer_clock_leaves $slow_leaves $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL)
 clock_route
@@ -229,7 +235,7 @@ report_clock_route "coarse trim:"
 # Every clock buffer, from the port down, takes the size that brings the mean
 # arrival of the registers below it nearest the target, so that a parent
 # shifts its whole subtree and the leaves then correct each other by 20 to 60
-# ps. A leaf buffer keeps its registers' clock edge under CLOCK_PIN_SLEW, and a
+# ps. A leaf buffer keeps its registers' clock edge under trim_leaf_slew, and a
 # trunk buffer its loads under TRIM_TRUNK_SLEW, which leaves room below
 # CLOCK_NET_SLEW for the detailed routes. Up to 64 registers a node are timed.
 set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -316,7 +322,7 @@ proc tree_trim {port quantile} {
                 set leaf 1
             }
         }
-        set limit [expr {$leaf ? $::env(CLOCK_PIN_SLEW) : $::trim_trunk_slew}]
+        set limit [expr {$leaf ? $::trim_leaf_slew : $::trim_trunk_slew}]
         # A size within the slew limit, nearest the target; the size that was
         # there keeps its place unless another gains 5 ps. Where no size meets
         # the limit, the fastest edge wins.
@@ -412,7 +418,7 @@ proc leaf_size {port target} {
         set best {}
         foreach entry $tried {
             lassign $entry size error slew
-            if {$slew > $::env(CLOCK_PIN_SLEW)} {
+            if {$slew > $::trim_leaf_slew} {
                 continue
             }
             if {$best eq "" || $error < $best_error - ($best eq $start ? 0.005 : 0.0)} {
