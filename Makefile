@@ -347,6 +347,41 @@ check-clocks-negative:
 	test $$? -eq 1 && grep "^negative run: " $(CHECK_DIR)/clock_report_transition_negative.log \
 		&& grep "^CLOCKS FAIL: .* over 0.800 ns of transition" $(CHECK_DIR)/clock_report_transition_negative.log
 
+# Clock figures of a final database, to compare clock structures (a report,
+# with no verdict). Each corner is timed in a session of its own, two at a
+# time, and the typical corner needs 6_final_typ.spef beside the database
+# unless TYP_OPTIONAL=1. A figure that can't be taken fails the target.
+TYP_LIB         ?= $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIBS   ?= $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+TYP_OPTIONAL    ?= 0
+FIGURES_THREADS ?= 2
+FIGURES_CORNERS  = slow typ fast
+FIGURES_SESSIONS = $(addprefix clock-figures-,$(FIGURES_CORNERS))
+.PHONY: report-clock-figures report-clock-figures-negative $(FIGURES_SESSIONS)
+
+report-clock-figures:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(foreach corner,$(FIGURES_CORNERS),$(CHECK_DIR)/clock_figures_$(corner).log)
+	$(MAKE) -j2 $(FIGURES_SESSIONS)
+	$(OPENROAD) -exit -no_splash -python scripts/clock_figures.py $(if $(filter 1,$(TYP_OPTIONAL)),--typ-optional) \
+		$(CHECK_ODB) $(foreach corner,$(FIGURES_CORNERS),$(CHECK_DIR)/clock_figures_$(corner).log)
+
+# The session's verdict is read from its log by scripts/clock_figures.py
+$(FIGURES_SESSIONS): clock-figures-%:
+	-CHECK_ODB=$(CHECK_ODB) CLOCK_FIGURES_CORNER=$* TYP_OPTIONAL=$(TYP_OPTIONAL) TYP_LIB='$(TYP_LIB)' \
+		SRAM_TYP_LIBS='$(SRAM_TYP_LIBS)' CLOCK_FIGURES_DAMAGE=$(CLOCK_FIGURES_DAMAGE) THREADS=$(FIGURES_THREADS) \
+		$(OPENROAD) -exit -no_splash -threads $(FIGURES_THREADS) scripts/clock_figures.tcl \
+		> $(CHECK_DIR)/clock_figures_$*.log 2>&1
+
+# With the buffer behind the clk_core port taken out, no register can be reached
+# from the port, so the figures must fail
+report-clock-figures-negative:
+	mkdir -p $(CHECK_DIR)
+	$(MAKE) report-clock-figures CLOCK_FIGURES_DAMAGE=port_buffer TYP_OPTIONAL=1 \
+		CHECK_DIR=$(CHECK_DIR)/negative > $(CHECK_DIR)/clock_figures_negative.log 2>&1; \
+	test $$? -ne 0 && grep "^negative run: port buffer .* of clk_core removed" $(CHECK_DIR)/clock_figures_negative.log \
+		&& grep "^CLOCK FIGURES FAIL: .*clk_core reaches no register from its port" $(CHECK_DIR)/clock_figures_negative.log
+
 check-hold-share:
 	$(OPENROAD) -exit -no_splash -python scripts/hold_share.py $(CHECK_ODB)
 
