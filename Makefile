@@ -43,6 +43,7 @@ RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
 .PHONY: synth floorplan place cts route repair final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: picture picture-clock
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -216,6 +217,14 @@ PICTURE_THREADS ?= 4
 picture:
 	test -f $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	IMAGE_STAGE=$(PICTURE_STAGE) xvfb-run -a $(OPENROAD) -no_splash -gui -exit -threads $(PICTURE_THREADS) flow/images.tcl
+
+# The clock network alone, its nets and cells, over the die and SRAM outlines
+picture-clock:
+	test -f $(BUILD_DIR)/$(PICTURE_STAGE).odb
+	rm -f $(BUILD_DIR)/$(PICTURE_STAGE)_clock.png
+	IMAGE_STAGE=$(PICTURE_STAGE) IMAGE_VIEW=clock THREADS=$(PICTURE_THREADS) xvfb-run -a $(OPENROAD) -no_splash -gui -exit \
+		-threads $(PICTURE_THREADS) flow/images.tcl
+	test -s $(BUILD_DIR)/$(PICTURE_STAGE)_clock.png
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -6,6 +6,21 @@ gui::fit
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 
+# Clock network alone
+# The builder and the trunk's route both give every net of the tree the
+# CLOCK signal type, so the GUI's clock classes show exactly that network.
+if {[info exists ::env(IMAGE_VIEW)] && $::env(IMAGE_VIEW) eq "clock"} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -area $area -width 1600 [file normalize $build/${stage}_clock.png]
+    exit
+}
+
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
