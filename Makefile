@@ -14,6 +14,11 @@ CLOCK_GATE_LATE   ?= 0.3
 CLOCK_GATE_TARGET ?= 0.15
 # The buffer beside each clock port, which drives the wire to the tree's root
 CLOCK_PORT_CELL   ?= sg13g2_buf_16
+# The trunk is trimmed again on its extracted routes after the repair stage
+# (flow/clock_post_trim.tcl): leaves earlier than the CLOCK_TRIM_QUANTILE of
+# the leaf means by more than CLOCK_TRIM_TOLERANCE (ns, slow corner) get pads.
+CLOCK_TRIM_QUANTILE  ?= 0.9
+CLOCK_TRIM_TOLERANCE ?= 0.02
 
 # The ECO revision (specification, section ECO revision) builds with its own constraints
 # and finishes the stage that eco/eco.tcl writes
@@ -35,14 +40,15 @@ export PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN GPL_OPTIONS GRT_ADJU
 export CLOCK_STRUCTURE CLOCK_NET_SLEW CTS_CLUSTER_SIZE CTS_BUF_DISTANCE TRUNK_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
 export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS
 export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_REPAIR
-export ECO_THREADS DRT_END_ITER SRAM_PIN_SLEW SRAM_OUTPUT_SPAN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ECO_SRAM_OUTPUT_SPAN ROW_CUT_HALO SRAM_EDGE_REACH PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL CLOCK_GATE_SLEW CLOCK_GATE_CELL CLOCK_GATE_LATE CLOCK_GATE_TARGET CLOCK_PORT_CELL SLEW_MARGIN CAP_MARGIN
+export ECO_THREADS DRT_END_ITER SRAM_PIN_SLEW SRAM_OUTPUT_SPAN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ROW_CUT_HALO SRAM_EDGE_REACH PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL CLOCK_GATE_SLEW CLOCK_GATE_CELL CLOCK_GATE_LATE CLOCK_GATE_TARGET CLOCK_PORT_CELL SLEW_MARGIN CAP_MARGIN
+export CLOCK_TRIM_QUANTILE CLOCK_TRIM_TOLERANCE
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route repair final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route repair trim final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 .PHONY: picture picture-clock
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -51,6 +57,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 repair: $(BUILD_DIR)/5_repair.odb
+trim: $(BUILD_DIR)/5_trim.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds views
 views: $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib
 
@@ -85,6 +92,8 @@ ROUTE_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE GRT_ADJUST_
 REPAIR_SETTINGS    = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 \
                      ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS ROW_CUT_HALO SRAM_EDGE_REACH \
                      PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL SLEW_MARGIN CAP_MARGIN DRT_END_ITER
+TRIM_SETTINGS      = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_TRIM_QUANTILE CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN \
+                     REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS DRT_END_ITER
 FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR FINAL_INPUT
 
 $(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE
@@ -119,9 +128,12 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
-# The repair stage after routing runs only with ROUTE_REPAIR=1
+# The repair stage after routing runs only with ROUTE_REPAIR=1, and the trunk's
+# trim after it
 ifeq ($(ECO),1)
 FINAL_INPUT = 5_eco
+else ifeq ($(ROUTE_REPAIR)$(CLOCK_STRUCTURE),1trunk)
+FINAL_INPUT = 5_trim
 else ifeq ($(ROUTE_REPAIR),1)
 FINAL_INPUT = 5_repair
 else
@@ -135,6 +147,12 @@ $(STAMPS)/repair: $(BUILD_DIR)/5_route.odb $(SETUP) flow/extract.tcl flow/repair
 $(BUILD_DIR)/5_repair.odb: $(STAMPS)/repair
 	EXTRACT_STAGE=5_route EXTRACT_PREFIX=5_repair_before $(RUN_BACKEND) -log $(BUILD_DIR)/5_repair_extract.log flow/extract.tcl
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_repair.log flow/repair.tcl
+
+$(STAMPS)/trim: $(BUILD_DIR)/5_repair.odb $(SETUP) flow/clock_post_trim.tcl flow/repair_procs.tcl FORCE
+	$(call stamp,$(TRIM_SETTINGS))
+
+$(BUILD_DIR)/5_trim.odb: $(STAMPS)/trim
+	$(RUN_BACKEND) -log $(BUILD_DIR)/5_trim.log flow/clock_post_trim.tcl
 
 # final.tcl writes the .v, .def and a SPEF for each corner beside the database
 $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb $(SETUP) flow/final.tcl FORCE
@@ -263,15 +281,23 @@ early: $(BUILD_DIR)/3_place.odb
 # sign-offs are done. With -k the later steps still run after a failed
 # sign-off, and the target fails if any does. Both runs write their figures to
 # runs/signoff.csv (--record). The block's sign-off runs beside the ECO's
-# stages and then its sign-off, SIGNOFF_JOBS cores each.
+# stages, and the ECO's sign-off after it, alone: two sign-offs side by side
+# outgrew the machine's 47 GB, and the kernel stopped one of them. The memory
+# in use is logged to build/signoff_memory.log.
 SIGNOFF_JOBS ?= 6
+ECO_SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_CONFIG := signoff/haarlem_dfe_eco.toml
-.PHONY: signoff-run eco-signoff-run
+.PHONY: signoff-run signoff-steps eco-final eco-signoff-run eco-signoff-only
 signoff:
+	rm -f build/signoff_memory.log
+	scripts/memory_peak.sh build/signoff_memory.log $(MAKE) signoff-steps
+
+signoff-steps:
 	$(MAKE) clean
 	rm -rf build/$(DESIGN_NAME)/$(ECO_VARIANT)
 	$(MAKE) final
-	$(MAKE) -k -j3 signoff-run signoff-scripts eco-signoff-run; status=$$?; \
+	$(MAKE) -k -j3 signoff-run signoff-scripts eco-final; status=$$?; \
+	$(MAKE) -k eco-signoff-only || status=1; \
 	$(MAKE) -k eco-signoff-scripts || status=1; \
 	exit $$status
 
@@ -281,11 +307,16 @@ signoff-run: $(BUILD_DIR)/6_final.gds
 
 # The block's stages are not made again here: beside the block's sign-off and
 # own checks, a second make of them raced on their stamps (mv of a missing
-# stamps/cts.new), so this target needs the block's final database in place.
-eco-signoff-run:
+# stamps/cts.new), so these targets need the block's final database in place.
+eco-final:
 	$(MAKE) final ECO=1 VARIANT=$(ECO_VARIANT) BUILD_DIR=build/$(DESIGN_NAME)/$(ECO_VARIANT)
+
+eco-signoff-only:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -D base=$(ECO_BASE) \
-		--out build/signoff/$(DESIGN_NAME)_eco -j $(SIGNOFF_JOBS) --record
+		--out build/signoff/$(DESIGN_NAME)_eco -j $(ECO_SIGNOFF_JOBS) --record
+
+eco-signoff-run: eco-final
+	$(MAKE) eco-signoff-only
 
 # The project's own checks that the sign-off command does not make
 signoff-scripts: $(BUILD_DIR)/6_final.odb
@@ -641,8 +672,12 @@ check-mutant-fourstate-negative:
 # The two sign-offs run one after the other: side by side at 7 jobs each they
 # outgrew the machine's 47 GB, and the kernel stopped one (r22).
 RELEASE_JOBS ?= 8
-.PHONY: release release-signoff release-signoff-base release-signoff-eco
+.PHONY: release release-steps release-signoff release-signoff-base release-signoff-eco
 release:
+	mkdir -p build/release
+	scripts/memory_peak.sh build/release/memory.log $(MAKE) release-steps
+
+release-steps:
 	$(MAKE) -k -j1 release-signoff-base release-signoff-eco; status=$$?; \
 	$(MAKE) handoff HANDOFF_SIGNOFF=build/release || status=1; \
 	$(MAKE) -k handoff-check || status=1; \

@@ -160,7 +160,5 @@ SRAM_OUTPUT_SPAN  = 150
 # uncertainty, and slew margin under their 0.8 ns limit, in percent
 ECO_HOLD_MARGIN   = 0.04
 ECO_SLEW_MARGIN   = 10
-# SRAM inputs over this slew (ns, slow corner) and SRAM outputs whose net
-# spans more than this (um) get a buffer beside the pin
+# SRAM inputs over this slew (ns, slow corner) get a buffer beside the pin
 ECO_SRAM_PIN_SLEW    = 0.45
-ECO_SRAM_OUTPUT_SPAN = 150

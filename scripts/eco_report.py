@@ -56,7 +56,11 @@ def kind(inst):
 
 
 def is_hold_buffer(inst):
-    return bool(HOLD_NAME.fullmatch(inst.getName())) or inst.getMaster().getName().startswith(DELAY_CELL)
+    if HOLD_NAME.fullmatch(inst.getName()):
+        return True
+    clock = any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+                for iterm in inst.getITerms())
+    return inst.getMaster().getName().startswith(DELAY_CELL) and not clock
 
 
 def instances(block):

@@ -14,8 +14,9 @@ import odb
 SHARE_LIMIT = 0.08
 
 # repair_timing -hold names each buffer it inserts holdN, and the repair stage
-# names the delay cells at the SRAM inputs sram_hold_N. The flow uses delay
-# cells for hold alone, so one under any other name counts as well.
+# names the delay cells at the SRAM inputs sram_hold_N. Outside the clock
+# network the flow uses delay cells for hold alone, so one under any other name
+# counts as well. The trunk's pads are delay cells on clock nets, and do not.
 HOLD_NAME = re.compile(r"hold\d+|sram_hold_\d+")
 DELAY_CELL = "sg13g2_dlygate"
 
@@ -30,8 +31,15 @@ def fail(message):
     sys.exit(1)
 
 
+def drives_clock(inst):
+    return any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+               for iterm in inst.getITerms())
+
+
 def is_hold_buffer(inst):
-    return bool(HOLD_NAME.fullmatch(inst.getName())) or inst.getMaster().getName().startswith(DELAY_CELL)
+    if HOLD_NAME.fullmatch(inst.getName()):
+        return True
+    return inst.getMaster().getName().startswith(DELAY_CELL) and not drives_clock(inst)
 
 
 def load(path):
