@@ -41,3 +41,9 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Typical parasitics for the hand-off
+# Extracted last and read by no stage, because the flow times the slow and fast
+# corners only. The RC is nominal, so no adjust_rc follows.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final_typ.spef
