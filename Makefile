@@ -436,33 +436,48 @@ eco-report:
 # Each revision's views come from its final database and the files beside it,
 # into HANDOFF_DIR/REVISION with a MANIFEST.json. No flow stage is made here, as
 # for the layout checks above: a missing final database stops the target. Each
-# timing model and each mode's constraints are written in a session of their
-# own. handoff-check reads the views back as the chip team will and compares
-# them with the GDS and with the block's own timing.
+# timing model, one mode at one corner, and each mode's constraints are written
+# in a session of their own. handoff-check reads the views back as the chip team
+# will and compares them with the GDS and with the block's own timing.
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_REVISIONS    ?= $(ECO_BASE) $(ECO_VARIANT)
-HANDOFF_CORNERS      ?= slow fast
+HANDOFF_CORNERS      ?= slow typ fast
 HANDOFF_MODES        ?= func shift
 HANDOFF_JOBS         ?= 4
 HANDOFF_TOLERANCE_PS ?= 3
-HANDOFF_SESSION       = THREADS=1 $(OPENROAD) -exit -no_splash -threads 1
 STREAM_MAP            = $(PLATFORM_DIR)/sg13g2.map
-handoff_revision      = $(firstword $(subst -, ,$(1)))
-handoff_item          = $(lastword $(subst -, ,$(1)))
+HANDOFF_SIGNOFF      ?= build/signoff
+
+# The typical libraries are read by the hand-off sessions alone, so that every
+# stage of the flow keeps timing the slow and fast corners only
+TYP_LIB               = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIBS         = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+HANDOFF_SESSION       = TYP_LIB=$(TYP_LIB) SRAM_TYP_LIBS='$(SRAM_TYP_LIBS)' THREADS=1 \
+                        $(OPENROAD) -exit -no_splash -threads 1
+
 handoff_database      = build/$(DESIGN_NAME)/$(1)
 handoff_constraints   = constraints/$(DESIGN_NAME)$(if $(filter $(ECO_VARIANT),$(1)),_eco).sdc
-HANDOFF_SIGNOFF      ?= build/signoff
 handoff_report        = $(HANDOFF_SIGNOFF)/$(DESIGN_NAME)$(if $(filter $(ECO_VARIANT),$(1)),_eco)/report.json
+# The func models keep the names that release 1.0 gave them
+handoff_model         = $(DESIGN_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2)
 
-HANDOFF_MODELS = $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(HANDOFF_CORNERS),handoff-model-$(r)-$(c)))
+# Targets name REVISION-MODE-CORNER (models, timing checks) or REVISION-MODE (constraints)
+HANDOFF_MODELS = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-model-$(r)-$(m)-$(c))))
 HANDOFF_SDCS   = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),handoff-sdc-$(r)-$(m)))
 HANDOFF_FILES  = $(addprefix handoff-files-,$(HANDOFF_REVISIONS))
 HANDOFF_LAYOUT = $(addprefix handoff-layout-,$(HANDOFF_REVISIONS))
-HANDOFF_TIMING = $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(HANDOFF_CORNERS),handoff-timing-$(r)-$(c)))
+HANDOFF_TIMING = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-timing-$(r)-$(m)-$(c))))
 .PHONY: handoff handoff-check handoff-check-negative
 .PHONY: $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_FILES) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
 
-# The abstract of flow/views.tcl must be as new as the database it describes
+handoff-model-% handoff-sdc-% handoff-timing-%: revision = $(word 1,$(subst -, ,$*))
+handoff-model-% handoff-sdc-% handoff-timing-%: mode = $(word 2,$(subst -, ,$*))
+handoff-model-% handoff-timing-%: corner = $(word 3,$(subst -, ,$*))
+handoff-model-% handoff-timing-%: model = $(HANDOFF_DIR)/$(revision)/$(call handoff_model,$(mode),$(corner))
+
+# The abstract of flow/views.tcl must be as new as the database it describes. A
+# final stage made before the flow wrote the typical SPEF lacks 6_final_typ.spef,
+# and make final writes it.
 handoff:
 	@$(foreach r,$(HANDOFF_REVISIONS),for file in 6_final.odb 6_final.gds 6_final.def 6_final.v \
 		$(foreach c,$(HANDOFF_CORNERS),6_final_$(c).spef) $(DESIGN_NAME).lef; do \
@@ -475,28 +490,27 @@ handoff:
 	$(MAKE) -j$(HANDOFF_JOBS) $(HANDOFF_FILES)
 
 $(HANDOFF_MODELS): handoff-model-%:
-	HANDOFF_DATABASE=$(call handoff_database,$(call handoff_revision,$*)) VIEW_CORNER=$(call handoff_item,$*) \
-		VIEW_SDC=$(call handoff_constraints,$(call handoff_revision,$*)) HANDOFF_WORK=$(HANDOFF_DIR)/work/$(call handoff_revision,$*) \
-		$(HANDOFF_SESSION) -log $(HANDOFF_DIR)/work/$(call handoff_revision,$*)/model_$(call handoff_item,$*).log \
+	HANDOFF_DATABASE=$(call handoff_database,$(revision)) VIEW_CORNER=$(corner) HANDOFF_MODE=$(mode) \
+		VIEW_SDC=$(call handoff_constraints,$(revision)) VIEW_LIBRARY=$(notdir $(model)) \
+		HANDOFF_WORK=$(HANDOFF_DIR)/work/$(revision) \
+		$(HANDOFF_SESSION) -log $(HANDOFF_DIR)/work/$(revision)/model_$(mode)_$(corner).log \
 		scripts/handoff_views.tcl > /dev/null
-	python3 scripts/handoff_liberty.py --corner $(call handoff_item,$*) \
-		--model $(HANDOFF_DIR)/work/$(call handoff_revision,$*)/model_$(call handoff_item,$*).lib \
-		--derated $(HANDOFF_DIR)/work/$(call handoff_revision,$*)/timing_$(call handoff_item,$*)_derated.txt \
-		--nominal $(HANDOFF_DIR)/work/$(call handoff_revision,$*)/timing_$(call handoff_item,$*)_nominal.txt \
-		--lef $(call handoff_database,$(call handoff_revision,$*))/$(DESIGN_NAME).lef \
-		--late $(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME)_$(call handoff_item,$*).lib \
-		--early $(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME)_$(call handoff_item,$*)_early.lib
+	python3 scripts/handoff_liberty.py --mode $(mode) --corner $(corner) \
+		--model $(HANDOFF_DIR)/work/$(revision)/model_$(mode)_$(corner).lib \
+		--derated $(HANDOFF_DIR)/work/$(revision)/timing_$(mode)_$(corner)_derated.txt \
+		--nominal $(HANDOFF_DIR)/work/$(revision)/timing_$(mode)_$(corner)_nominal.txt \
+		--lef $(call handoff_database,$(revision))/$(DESIGN_NAME).lef \
+		--late $(model).lib --early $(model)_early.lib
 
 # Constraints as sign-off reads them, port environment included, with the
 # budgets' reference registers chosen at the slow corner
 $(HANDOFF_SDCS): handoff-sdc-%:
-	HANDOFF_DATABASE=$(call handoff_database,$(call handoff_revision,$*)) VIEW_CORNER=slow HANDOFF_MODE=$(call handoff_item,$*) \
-		VIEW_SDC=$(call handoff_constraints,$(call handoff_revision,$*)) \
-		HANDOFF_SDC=$(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME)_$(call handoff_item,$*).sdc \
-		$(HANDOFF_SESSION) -log $(HANDOFF_DIR)/work/$(call handoff_revision,$*)/sdc_$(call handoff_item,$*).log \
+	HANDOFF_DATABASE=$(call handoff_database,$(revision)) VIEW_CORNER=slow HANDOFF_MODE=$(mode) \
+		VIEW_SDC=$(call handoff_constraints,$(revision)) \
+		HANDOFF_SDC=$(HANDOFF_DIR)/$(revision)/$(DESIGN_NAME)_$(mode).sdc \
+		$(HANDOFF_SESSION) -log $(HANDOFF_DIR)/work/$(revision)/sdc_$(mode).log \
 		scripts/handoff_sdc.tcl > /dev/null
 
-# The flow writes no typical-corner SPEF, so none is handed off
 $(HANDOFF_FILES): handoff-files-%:
 	cp $(call handoff_database,$*)/6_final.gds $(HANDOFF_DIR)/$*/$(DESIGN_NAME).gds
 	cp $(call handoff_database,$*)/6_final.v $(HANDOFF_DIR)/$*/$(DESIGN_NAME).v
@@ -504,20 +518,21 @@ $(HANDOFF_FILES): handoff-files-%:
 	python3 scripts/handoff_lef.py --lef $(call handoff_database,$*)/$(DESIGN_NAME).lef \
 		--def $(call handoff_database,$*)/6_final.def --tech-lef $(TECH_LEF) --out $(HANDOFF_DIR)/$*/$(DESIGN_NAME).lef
 	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --revision $* --folder $(HANDOFF_DIR)/$* \
-		--database $(call handoff_database,$*)/6_final.odb --signoff $(call handoff_report,$*)
+		--database $(call handoff_database,$*)/6_final.odb --signoff $(call handoff_report,$*) \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
 # The block's figures are kept for the negative run and made again by each handoff-check
 handoff-check:
 	rm -rf $(HANDOFF_DIR)/check
 	$(MAKE) -k -j$(HANDOFF_JOBS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
 
-# Figures of the block, in CHECK/REVISION/CORNER.block
+# Figures of the block, in CHECK/REVISION/MODE_CORNER.block
 $(HANDOFF_DIR)/check/%.block:
 	mkdir -p $(@D)
-	HANDOFF_DATABASE=$(call handoff_database,$(notdir $(*D))) VIEW_CORNER=$(*F) \
-		VIEW_SDC=$(call handoff_constraints,$(notdir $(*D))) CHECK_FIGURES=$@.new \
+	HANDOFF_DATABASE=$(call handoff_database,$(notdir $(*D))) VIEW_SDC=$(call handoff_constraints,$(notdir $(*D))) \
+		HANDOFF_MODE=$(firstword $(subst _, ,$(*F))) VIEW_CORNER=$(lastword $(subst _, ,$(*F))) CHECK_FIGURES=$@.new \
 		$(HANDOFF_SESSION) -log $(basename $@)_block.log scripts/handoff_block_timing.tcl > /dev/null \
-		|| { echo "TIMING FAIL: $(notdir $(*D)) $(*F): the block's timing session stopped"; exit 1; }
+		|| { echo "TIMING FAIL: $(notdir $(*D)) $(subst _, ,$(*F)): the block's timing session stopped"; exit 1; }
 	mv $@.new $@
 
 # openroad stops without a verdict on a Tcl error, so the recipe gives one
@@ -527,14 +542,12 @@ handoff_readback = TECH_LEF=$(TECH_LEF) READBACK_LEF=$(strip $(1)) READBACK_LATE
 	|| { echo "TIMING FAIL: $(strip $(5)): the read-back stopped"; exit 1; }
 
 $(HANDOFF_TIMING): handoff-timing-%:
-	$(MAKE) $(HANDOFF_DIR)/check/$(call handoff_revision,$*)/$(call handoff_item,$*).block
-	$(call handoff_readback,$(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME).lef,\
-		$(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME)_$(call handoff_item,$*).lib,\
-		$(HANDOFF_DIR)/$(call handoff_revision,$*)/$(DESIGN_NAME)_$(call handoff_item,$*)_early.lib,\
-		$(HANDOFF_DIR)/check/$(call handoff_revision,$*)/$(call handoff_item,$*).model,$(subst -, ,$*))
-	python3 scripts/handoff_compare.py --label "$(subst -, ,$*)" --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-		$(HANDOFF_DIR)/check/$(call handoff_revision,$*)/$(call handoff_item,$*).block \
-		$(HANDOFF_DIR)/check/$(call handoff_revision,$*)/$(call handoff_item,$*).model
+	$(MAKE) $(HANDOFF_DIR)/check/$(revision)/$(mode)_$(corner).block
+	$(call handoff_readback,$(HANDOFF_DIR)/$(revision)/$(DESIGN_NAME).lef,$(model).lib,$(model)_early.lib,\
+		$(HANDOFF_DIR)/check/$(revision)/$(mode)_$(corner).model,$(revision) $(mode) $(corner))
+	python3 scripts/handoff_compare.py --label "$(revision) $(mode) $(corner)" --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+		$(HANDOFF_DIR)/check/$(revision)/$(mode)_$(corner).block \
+		$(HANDOFF_DIR)/check/$(revision)/$(mode)_$(corner).model
 
 $(HANDOFF_LAYOUT): handoff-layout-%:
 	mkdir -p $(HANDOFF_DIR)/check/$*
@@ -545,11 +558,13 @@ $(HANDOFF_LAYOUT): handoff-layout-%:
 	grep -q "^LAYOUT \(PASS\|FAIL\)" $(HANDOFF_DIR)/check/$*/layout.log || { echo "LAYOUT FAIL: $*: the check stopped"; exit 1; }; \
 	exit $$status
 
-# A LEF pin moved by 5 um must fail the layout check, and the setup arc of one
-# input scaled by 1.5 in the slow model must fail the timing comparison
+# A LEF pin moved by 5 um must fail the layout check. One setup arc scaled by
+# 1.5 must fail the timing comparison, smp_valid's in the func model and
+# scan_in[3]'s in the shift model, both at the slow corner.
 HANDOFF_NEGATIVE = $(HANDOFF_DIR)/check/negative
+NEGATIVE_MODEL   = $(HANDOFF_DIR)/$(ECO_BASE)/$(DESIGN_NAME)
 handoff-check-negative:
-	$(MAKE) $(HANDOFF_DIR)/check/$(ECO_BASE)/slow.block
+	$(MAKE) $(HANDOFF_DIR)/check/$(ECO_BASE)/func_slow.block $(HANDOFF_DIR)/check/$(ECO_BASE)/shift_slow.block
 	mkdir -p $(HANDOFF_NEGATIVE)
 	python3 scripts/handoff_damage.py --move-pin dec_valid 5 \
 		$(HANDOFF_DIR)/$(ECO_BASE)/$(DESIGN_NAME).lef $(HANDOFF_NEGATIVE)/$(DESIGN_NAME).lef
@@ -558,14 +573,26 @@ handoff-check-negative:
 		> $(HANDOFF_NEGATIVE)/layout.log 2>&1; \
 	test $$? -eq 1 && grep "LEF pin dec_valid Metal3 .* has no GDS pin shape" $(HANDOFF_NEGATIVE)/layout.log \
 		&& grep "^LAYOUT FAIL: negative" $(HANDOFF_NEGATIVE)/layout.log
+
 	python3 scripts/handoff_damage.py --scale-arc smp_valid setup_rising 1.5 \
-		$(HANDOFF_DIR)/$(ECO_BASE)/$(DESIGN_NAME)_slow.lib $(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_slow.lib
-	$(call handoff_readback,$(HANDOFF_DIR)/$(ECO_BASE)/$(DESIGN_NAME).lef,$(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_slow.lib,\
-		$(HANDOFF_DIR)/$(ECO_BASE)/$(DESIGN_NAME)_slow_early.lib,$(HANDOFF_NEGATIVE)/slow.model,negative)
-	python3 scripts/handoff_compare.py --label negative --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-		$(HANDOFF_DIR)/check/$(ECO_BASE)/slow.block $(HANDOFF_NEGATIVE)/slow.model > $(HANDOFF_NEGATIVE)/timing.log; \
-	test $$? -eq 1 && grep "setup smp_valid rise (clk_core): model" $(HANDOFF_NEGATIVE)/timing.log \
-		&& grep "^TIMING FAIL: negative" $(HANDOFF_NEGATIVE)/timing.log
+		$(NEGATIVE_MODEL)_slow.lib $(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_slow.lib
+	$(call handoff_readback,$(NEGATIVE_MODEL).lef,$(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_slow.lib,\
+		$(NEGATIVE_MODEL)_slow_early.lib,$(HANDOFF_NEGATIVE)/func_slow.model,negative func)
+	python3 scripts/handoff_compare.py --label "negative func" --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+		$(HANDOFF_DIR)/check/$(ECO_BASE)/func_slow.block $(HANDOFF_NEGATIVE)/func_slow.model \
+		> $(HANDOFF_NEGATIVE)/func_timing.log; \
+	test $$? -eq 1 && grep "setup smp_valid rise (clk_core): model" $(HANDOFF_NEGATIVE)/func_timing.log \
+		&& grep "^TIMING FAIL: negative func" $(HANDOFF_NEGATIVE)/func_timing.log
+
+	python3 scripts/handoff_damage.py --scale-arc 'scan_in[3]' setup_rising 1.5 \
+		$(NEGATIVE_MODEL)_shift_slow.lib $(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_shift_slow.lib
+	$(call handoff_readback,$(NEGATIVE_MODEL).lef,$(HANDOFF_NEGATIVE)/$(DESIGN_NAME)_shift_slow.lib,\
+		$(NEGATIVE_MODEL)_shift_slow_early.lib,$(HANDOFF_NEGATIVE)/shift_slow.model,negative shift)
+	python3 scripts/handoff_compare.py --label "negative shift" --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+		$(HANDOFF_DIR)/check/$(ECO_BASE)/shift_slow.block $(HANDOFF_NEGATIVE)/shift_slow.model \
+		> $(HANDOFF_NEGATIVE)/shift_timing.log; \
+	test $$? -eq 1 && grep -F "setup scan_in[3] rise (clk_core): model" $(HANDOFF_NEGATIVE)/shift_timing.log \
+		&& grep "^TIMING FAIL: negative shift" $(HANDOFF_NEGATIVE)/shift_timing.log
 
 # Mutant survivors (tests/mutants): a miter proof for each survivor that no port of its
 # unit can see, and the four-state check for survivor 21, whose effect is an unknown

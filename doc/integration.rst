@@ -370,8 +370,9 @@ Some checks hold only in part:
   extra rules, as the sign-off does for a release of over 10,000 cells. r22's
   sign-offs ran all 862 rules on the same GDS of each revision, with no
   violation.
-- The hand-off views have no typical corner, and the Liberty models are for
-  the functional mode only (section Views).
+- Release 1.0's hand-off views have no typical corner and no shift models.
+  ``make handoff`` writes both now, but no run of record has yet made and
+  read them back (section Views).
 - r22's ``design.json`` declared a claimed 144 cycles a symbol, the figure
   for three lanes, which the sign-off noted and did not judge. It declares
   212 since run r24. The block has two lanes, and r22's 205.72 cycles a
@@ -431,49 +432,88 @@ Views
 -----
 
 ``make final`` and ``make eco`` write the routed database (``6_final.odb``),
-the netlist (``6_final.v``), the DEF (``6_final.def``), a SPEF for the slow
-and the fast corner and the GDS (``6_final.gds``) into each revision's build
-folder. ``flow/views.tcl`` also writes a Liberty model and a LEF abstract
-there, but those are working files. On r18 the Liberty left out the block's
-timing derates (its arcs were up to 376 ps optimistic for the top) and the LEF
-blocked the notch and TopMetal2, and r22's flow abstract is the same file as
-r18's. The views for the chip are the ones that ``make handoff`` writes (run
-record r18 hand-off views).
+the netlist (``6_final.v``), the DEF (``6_final.def``), a SPEF for each of
+the slow, typical and fast corners and the GDS (``6_final.gds``) into each
+revision's build folder. The flow's stages time the slow and fast corners
+only. The typical SPEF is extracted last in the final stage, after the
+database and the other two SPEFs are written, and only the hand-off reads
+it. A build whose final stage is older than the typical SPEF (r22 and r24
+among them) needs ``make final`` again before ``make handoff``. ``flow/views.tcl`` also writes a Liberty model and a LEF
+abstract there, but those are working files. On r18 the Liberty left out the
+block's timing derates (its arcs were up to 376 ps optimistic for the top)
+and the LEF blocked the notch and TopMetal2, and r22's flow abstract is the
+same file as r18's. The views for the chip are the ones that ``make
+handoff`` writes (run record r18 hand-off views).
 
 ``make handoff`` gathers the views of each revision in ``build/handoff/base``
-and ``build/handoff/eco``: the GDS, the LEF abstract, the netlist, a SPEF and a
-late and an early Liberty model for the slow and the fast corner, an SDC for
-each mode and a ``MANIFEST.json``. The manifest names the revision, the commit
-of the checkout that wrote it (``git_commit``, with ``git_clean`` false for a
-checkout with local changes), the sha256 of the final database, and the
-sign-off verdict read from the revision's ``report.json``, which is ``none``
-when there is no report. ``judged_this_database`` is true only when that
-report judged the same database and GDS. The ``files`` list gives each file's
-name, view, corner or mode, size in bytes and sha256. For release 1.0,
-``make release`` writes them with the verdicts of its own sign-offs.
+and ``build/handoff/eco``. CORNER stands for ``slow`` (1.08 V, 125 C),
+``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C):
 
-The late Liberty model of each corner is for setup, and the early one
-(``*_early.lib``) is read with ``read_liberty -min`` for hold. Their arcs
-already include the block's timing derates, so the top level must not derate
-the block's instance again. The LEF's obstructions follow the L and leave
-TopMetal2 free. There is no typical-corner view, because the flow writes no
-typical SPEF, and the Liberty models are for the functional mode. Shift
-timing at the top level rests on the shift SDC and the netlist.
+====================================== =====================================
+file                                   view
+====================================== =====================================
+``haarlem_dfe.gds``                    layout
+``haarlem_dfe.lef``                    abstract
+``haarlem_dfe.v``                      netlist
+``haarlem_dfe_CORNER.spef``            parasitics
+``haarlem_dfe_CORNER.lib``             functional mode, late (setup)
+``haarlem_dfe_CORNER_early.lib``       functional mode, early (hold)
+``haarlem_dfe_shift_CORNER.lib``       scan shift, late (setup)
+``haarlem_dfe_shift_CORNER_early.lib`` scan shift, early (hold)
+``haarlem_dfe_func.sdc``               constraints, functional mode
+``haarlem_dfe_shift.sdc``              constraints, scan shift
+``MANIFEST.json``                      manifest
+====================================== =====================================
+
+The manifest names the revision, the commit of the checkout that wrote it
+(``git_commit``, with ``git_clean`` false for a checkout with local changes),
+the sha256 of the final database, and the sign-off verdict read from the
+revision's ``report.json``, which is ``none`` when there is no report.
+``judged_this_database`` is true only when that report judged the same
+database and GDS. The ``files`` list gives each file's name, view, corner,
+mode, size in bytes and sha256, and a folder that lacks one of the files
+above gets no manifest. For release 1.0, ``make release`` writes them with
+the verdicts of its own sign-offs.
+
+The slow SPEF has the coupling and ground capacitance of the extraction
+raised by 12% and the fast one lowered by 12%. The typical one keeps the
+nominal values, as sign-off's typical corner does. The Liberty models take
+the cell timing from the kit's libraries at every corner, as the flow does.
+Sign-off reads the flow platform's copies of the standard-cell libraries,
+which are an older revision with other delay tables, so the models and
+sign-off's timing reports do not give the same figures at any corner.
+
+The late Liberty model is for setup, and the early one (``*_early.lib``) is
+read with ``read_liberty -min`` for hold. Their arcs already include the
+block's timing derates, so the top level must not derate the block's
+instance again. Each model is written in a session that loads one corner and
+one mode only, because with several corners loaded a fast model takes the
+slow corner's clock to output delays and would hide hold misses at the top
+level. The shift models are written with scan_en and scan_mode held at 1
+and both clocks at 40 ns, and time scan_in and scan_out of chains 0 to 15
+against clk_core and those of chain 16 against clk_reg. The other data ports keep the arcs that
+the shift constraints leave them. scan_en and scan_mode have no arcs in any
+model, so the chip must hold them static in each mode, as the section Scan
+says. The LEF's obstructions follow the L and leave TopMetal2 free.
 
 ``make handoff-check`` reads the views back as the chip team will and compares
-them with the block. The Liberty is read in a top level that holds one
+them with the block. Each Liberty model is read in a top level that holds one
 instance of the block, and its clock insertion, port checks and clock to
-output delays are compared with the block's own timing at the same corner,
-with a tolerance of 3 ps. The LEF's pins and obstructions are compared with
-the GDS in KLayout.
+output delays are compared with the block's own timing in the same mode at
+the same corner, with a tolerance of 3 ps. That makes twelve comparisons, one
+for each revision, mode and corner. The LEF's pins and obstructions are
+compared with the GDS in KLayout. ``make handoff-check-negative`` must fail
+on a LEF pin moved by 5 um and on one setup arc scaled by 1.5 in the slow
+models (smp_valid in the functional one, scan_in[3] in the shift one).
 
 In r22's release run both sign-offs passed again with the release bars, the
 base revision with 30 checks and the ECO revision with 31, and every figure
 they recorded in r22 was measured again within its tolerance. Both manifests
 give the verdict PASS with ``judged_this_database`` true, and name commit
 6464543 with a clean checkout. ``make handoff-check`` then passed on both
-revisions. Each of the 964 timing figures of each revision and corner agreed
-with the block's own timing within 0.17 ps:
+revisions. Its models were then the functional ones at the slow and fast
+corners, and each of the 964 timing figures of each revision and corner
+agreed with the block's own timing within 0.17 ps:
 
 =============================== ===== ====== ====== ====== ======
 figure                          count base   base   ECO    ECO

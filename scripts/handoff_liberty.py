@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Late and early hand-off Liberty from OpenROAD's timing model of one corner."""
+"""Late and early hand-off Liberty from OpenROAD's timing model of one mode at one corner."""
 import argparse
 import re
 import sys
@@ -69,6 +69,7 @@ def main():
     parser.add_argument('--model', required=True)
     parser.add_argument('--derated', required=True)
     parser.add_argument('--nominal', required=True)
+    parser.add_argument('--mode', required=True)
     parser.add_argument('--corner', required=True)
     parser.add_argument('--lef', required=True, help='abstract whose supply pins become pg_pin groups')
     parser.add_argument('--late', required=True)
@@ -144,14 +145,15 @@ def main():
         text = '\n'.join(target)
         text = text.replace('comment                        : "";',
                             f'comment                        : "{role} timing model of the routed '
-                            f'block at the {args.corner} corner, the block\'s timing derates included";', 1)
+                            f'block in {args.mode} mode at the {args.corner} corner, the block\'s timing '
+                            f'derates included";', 1)
         if role == 'early':
             text = re.sub(r'^library \((\S+)\)', r'library (\1_early)', text, count=1)
         with open(path, 'w') as out:
             out.write(text)
     offset, key = worst_model
     where = ' '.join(key) if key else 'none'
-    print(f'liberty {args.corner}: {len(used)} figures, scalar arcs of the model within '
+    print(f'liberty {args.mode} {args.corner}: {len(used)} figures, scalar arcs of the model within '
           f'{abs(offset) * 1000:.2f} ps of the block without derates ({where})')
 
 

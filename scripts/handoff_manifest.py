@@ -30,20 +30,42 @@ def git(*words):
     return subprocess.run(['git', *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def describe(name, design):
+def describe(name, design, corners, modes):
     """View, corner, mode and role of a hand-off file, from its name."""
     stem, extension = os.path.splitext(name)
     if extension not in VIEWS:
         sys.exit(f'unknown hand-off file {name}')
     entry = {'name': name, 'view': VIEWS[extension]}
-    words = stem[len(design):].strip('_').split('_') if stem.startswith(design) else []
-    if extension in ('.lib', '.spef') and words:
-        entry['corner'] = words[0]
+    words = stem[len(design):].strip('_').split('_') if stem.startswith(design + '_') else []
     if extension == '.lib':
+        # A model without a mode in its name is the func mode's
+        entry['mode'] = words.pop(0) if words[:1] and words[0] in modes else 'func'
+        if not words or words[0] not in corners or words[1:] not in ([], ['early']):
+            sys.exit(f'unread timing model name {name}')
+        entry['corner'] = words[0]
         entry['analysis'] = 'early (hold, read_liberty -min)' if words[1:] == ['early'] else 'late (setup)'
-    if extension == '.sdc' and words:
+    elif extension == '.spef':
+        if len(words) != 1 or words[0] not in corners:
+            sys.exit(f'unread parasitics name {name}')
+        entry['corner'] = words[0]
+    elif extension == '.sdc':
+        if len(words) != 1 or words[0] not in modes:
+            sys.exit(f'unread constraints name {name}')
         entry['mode'] = words[0]
     return entry
+
+
+def expected(design, corners, modes):
+    """Every file that a revision's hand-off folder must hold."""
+    names = {f'{design}.gds', f'{design}.lef', f'{design}.v'}
+    for corner in corners:
+        names.add(f'{design}_{corner}.spef')
+        for mode in modes:
+            stem = f'{design}_{corner}' if mode == 'func' else f'{design}_{mode}_{corner}'
+            names.update({f'{stem}.lib', f'{stem}_early.lib'})
+    for mode in modes:
+        names.add(f'{design}_{mode}.sdc')
+    return names
 
 
 def main():
@@ -53,6 +75,8 @@ def main():
     parser.add_argument('--folder', required=True, help='hand-off folder of the revision')
     parser.add_argument('--database', required=True, help='final database the views come from')
     parser.add_argument('--signoff', required=True, help="the revision's sign-off report.json")
+    parser.add_argument('--corners', nargs='+', required=True)
+    parser.add_argument('--modes', nargs='+', required=True)
     args = parser.parse_args()
 
     database = {'path': args.database, 'sha256': sha256(args.database)}
@@ -74,11 +98,13 @@ def main():
         signoff['note'] = 'no sign-off report: this revision has not been judged'
         message = f'no sign-off report at {args.signoff}: verdict none'
 
+    present = set(os.listdir(args.folder)) - {'MANIFEST.json'}
+    missing = expected(args.design, args.corners, args.modes) - present
+    if missing:
+        sys.exit(f'handoff {args.revision}: {len(missing)} views missing, first {sorted(missing)[0]}')
     files = []
-    for name in sorted(os.listdir(args.folder)):
-        if name == 'MANIFEST.json':
-            continue
-        entry = describe(name, args.design)
+    for name in sorted(present):
+        entry = describe(name, args.design, args.corners, args.modes)
         path = os.path.join(args.folder, name)
         entry['bytes'] = os.path.getsize(path)
         entry['sha256'] = sha256(path)
