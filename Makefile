@@ -17,8 +17,8 @@ CLOCK_PORT_CELL   ?= sg13g2_buf_16
 # The trunk is trimmed again on its extracted routes after the repair stage
 # (flow/clock_post_trim.tcl): leaves earlier than the CLOCK_TRIM_QUANTILE of
 # the leaf means by more than CLOCK_TRIM_TOLERANCE (ns, slow corner) get pads.
-CLOCK_TRIM_QUANTILE  ?= 0.9
-CLOCK_TRIM_TOLERANCE ?= 0.02
+CLOCK_TRIM_QUANTILE  ?= 0.5
+CLOCK_TRIM_TOLERANCE ?= 0.03
 
 # The ECO revision (specification, section ECO revision) builds with its own constraints
 # and finishes the stage that eco/eco.tcl writes

@@ -127,7 +127,9 @@ read_parasitics
 # Pads
 # A leaf whose registers come earlier than the target by more than
 # CLOCK_TRIM_TOLERANCE gets a buffer between its own buffer and its
-# registers, and, where that is not enough, a delay cell ahead of it. The
+# registers, and, where that is not enough, up to three delay cells ahead of
+# it. A cell, once in, stays: the timer stopped with signal 11 after pads were
+# taken out again, whether through the database or its own commands. The
 # trunk nets keep their wires and extracted parasitics that way, and only the
 # short leaf nets are routed again. The cells are chosen by the arrival that
 # they give the registers on the placement estimate of the new nets, with the
@@ -188,22 +190,17 @@ proc insert_at {pin location cell} {
         -buffer_name $name -net_name ${name}_net
 }
 
-# A pad that does worse than none is taken out again
-proc remove_pad {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
+# The cell that a buffer drives, antenna diodes aside
+proc first_load {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            return [$iterm getInst]
         }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    error "trim: [$inst getName] drives no cell"
 }
 
 set pads 0
-set removed 0
 foreach clock {clk_core clk_reg} {
     lassign [trim_leaves $clock] leaves skipped
     set means {}
@@ -242,40 +239,23 @@ foreach clock {clk_core clk_reg} {
         [[$pad findITerm A] getNet] setSigType CLOCK
         [[$pad findITerm X] getNet] setSigType CLOCK
         set best [pad_choice $pins $pad "" $target]
-        set delay ""
 
-        if {[lindex $best 1] < $target - $tolerance} {
+        # Up to three delay cells ahead of the pad, the newest next to the buffer
+        set delays 0
+        while {[lindex $best 1] < $target - $tolerance && $delays < 3} {
             insert_at $output $location sg13g2_buf_1
-            set delay [[[[$pad findITerm A] getNet] getFirstOutput] getInst]
+            set delay [first_load $buffer]
             [[$delay findITerm X] getNet] setSigType CLOCK
-            set with_delay [pad_choice $pins $pad $delay $target]
-            if {[lindex $with_delay 0] < [lindex $best 0]} {
-                set best $with_delay
-                incr delayed
-            } else {
-                remove_pad $delay
-                set delay ""
-                incr removed
-                pad_choice $pins $pad "" $target
-            }
+            set best [pad_choice $pins $pad $delay $target]
+            incr delays
         }
-
-        if {[lindex $best 0] >= abs($mean - $target)} {
-            if {$delay ne ""} {
-                remove_pad $delay
-                incr removed
-                incr delayed -1
-            }
-            remove_pad $pad
-            incr removed
-            continue
-        }
+        incr delayed [expr {$delays > 0}]
         incr padded
         incr short [expr {[lindex $best 1] < $target - $tolerance}]
     }
-    puts "trim: $clock $padded leaves padded, $delayed of them with a delay cell, $short still early"
+    puts "trim: $clock $padded leaves padded, $delayed of them with delay cells, $short still early"
 }
-puts "trim: [expr {$pads - $removed}] cells added"
+puts "trim: $pads cells added"
 report_spread "padded, estimated"
 
 # Hold and setup
