@@ -126,8 +126,8 @@ read_parasitics
 
 # Pads
 # A leaf whose registers come earlier than the target by more than
-# CLOCK_TRIM_TOLERANCE gets a buffer between its own buffer and its
-# registers, and, where that is not enough, up to three delay cells ahead of
+# CLOCK_TRIM_TOLERANCE gets a buffer among its registers, between them and
+# its own buffer, and, where that is not enough, up to three delay cells ahead of
 # it. A cell, once in, stays: the timer stopped with signal 11 after pads were
 # taken out again, whether through the database or its own commands. The
 # trunk nets keep their wires and extracted parasitics that way, and only the
@@ -230,9 +230,14 @@ foreach clock {clk_core clk_reg} {
     set short 0
     foreach entry $early {
         lassign $entry buffer pins mean
-        set box [$buffer getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
         set output "[$buffer getName]/X"
         insert_at $output $location sg13g2_buf_8
         set pad [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
@@ -273,7 +278,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalization
 # Every cell that was there before the trim is locked, registers and the tree
-# among them, so that only pads, hold cells and resized cells move.
+# among them, so that only pads, hold cells and resized cells move. New cells
+# keep two sites away from the clock cells: beside a trunk buffer's or leaf
+# buffer's pins they left 114 trunk nets, whose wires the route kept,
+# unconnected in the detailed router's check (DRT-0206).
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters [$inst getName]] && ([string match sg13g2_buf_* $master]
+        || [string match sg13g2_dlygate* $master] || [string match sg13g2_slgcp* $master])} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+            && [regexp {^\w+$} [$inst getName]]} {
+            lappend clock_cells [$inst getName]
+        }
+    }
+}
+set_placement_padding -instances [get_cells $clock_cells] -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -284,6 +305,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+set_placement_padding -instances [get_cells $clock_cells] -left 0 -right 0
 foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
