@@ -55,29 +55,15 @@ proc net_loads {net} {
     return $pins
 }
 
-# Routing rule and layers
-# The trunk, which drives only clock cells, takes double width and spacing on
-# Metal4 and Metal5. Leaf nets keep the default rule but the same layers, so
-# that their routes and delays follow the global route that the trim reads.
-create_ndr -name clock_trunk_rule \
-    -width {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.40 Metal5 0.40} \
-    -spacing {Metal1 0.18 Metal2 0.21 Metal3 0.21 Metal4 0.42 Metal5 0.42}
-set trunk_rule [$trim_block findNonDefaultRule clock_trunk_rule]
-set trunk_rule_nets 0
+# Layers
+# Every clock net runs on Metal4 and Metal5, so that its routes and delays
+# follow the global route that the trim reads. The trunk nets keep the default
+# rule: on a rule of double width and spacing the detailed router left 184 of
+# them open at their Metal1 pins and 391 minimum-area faults on Metal4 and
+# Metal5, none of which its own check counted (run record r25).
 foreach net [clock_network_nets] {
     $net setSigType CLOCK
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![clock_cell [$iterm getInst]]} {
-            set leaf 1
-        }
-    }
-    if {!$leaf} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_rule_nets
-    }
 }
-puts "clock route: $trunk_rule_nets trunk nets on clock_trunk_rule"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
