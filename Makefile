@@ -14,9 +14,12 @@ CLOCK_GATE_LATE   ?= 0.3
 CLOCK_GATE_TARGET ?= 0.15
 # The buffer beside each clock port, which drives the wire to the tree's root
 CLOCK_PORT_CELL   ?= sg13g2_buf_16
-# The trunk is trimmed again on its extracted routes after the repair stage
-# (flow/clock_post_trim.tcl): leaves earlier than the CLOCK_TRIM_QUANTILE of
-# the leaf means by more than CLOCK_TRIM_TOLERANCE (ns, slow corner) get pads.
+# With CLOCK_POST_TRIM=1 the trunk is trimmed again on its extracted routes
+# after the repair stage (flow/clock_post_trim.tcl): leaves earlier than the
+# CLOCK_TRIM_QUANTILE of the leaf means by more than CLOCK_TRIM_TOLERANCE (ns,
+# slow corner) get pads. It is off until a routed run has passed sign-off with
+# it (run record r25).
+CLOCK_POST_TRIM      ?= 0
 CLOCK_TRIM_QUANTILE  ?= 0.5
 CLOCK_TRIM_TOLERANCE ?= 0.03
 
@@ -129,10 +132,10 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 # The repair stage after routing runs only with ROUTE_REPAIR=1, and the trunk's
-# trim after it
+# trim after it only with CLOCK_POST_TRIM=1 as well
 ifeq ($(ECO),1)
 FINAL_INPUT = 5_eco
-else ifeq ($(ROUTE_REPAIR)$(CLOCK_STRUCTURE),1trunk)
+else ifeq ($(ROUTE_REPAIR)$(CLOCK_STRUCTURE)$(CLOCK_POST_TRIM),1trunk1)
 FINAL_INPUT = 5_trim
 else ifeq ($(ROUTE_REPAIR),1)
 FINAL_INPUT = 5_repair

@@ -120,11 +120,6 @@ def summary(figures, corners):
           f"{value(figures, 'block', 'hold_buffers')} hold buffers ({value(figures, 'block', 'hold_buffer_area')} um2, "
           f"{value(figures, 'block', 'hold_buffer_share')}%), {value(figures, 'block', 'wire_length')} um of wire, "
           f"{value(figures, 'clocks', 'wire_length')} um of it on the clock nets")
-    # The hold-buffer rule takes every delay cell, so those of a clock trunk count too
-    delay_cells = sum(int(value(figures, scope, name)) for scope, name in figures
-                      if scope in CLOCKS and name.startswith("cells_sg13g2_dlygate"))
-    if delay_cells:
-        print(f"note: the hold buffers include the {delay_cells} delay cells of the clock network")
 
 
 def main():
