@@ -98,9 +98,9 @@ with no part in it, which gave E1 to E5. All twelve hold.
 ============ ====================================================== ======== ============================================== ==========================================
 finding      failing case                                           severity fix                                            covered by
 ============ ====================================================== ======== ============================================== ==========================================
-D1           The trunk was kept off on a comparison with r18's      high     The trunk is judged again on a routed trial on run record r25 (builder against trunk
-             hold (+0.043 ns), a figure that release 1.0 no longer           the release placement, with sign-off's slack,  table, sign-off checks of the trial)
-             has. Trial f beat r22 on every figure it measured,              clocks, electrical, routing, antenna, LVS and
+D1           The trunk was kept off on a comparison with r18's      high     The trunk is judged again on a routed trial on run record r25: r25 fails routing and LVS,
+             hold (+0.043 ns), a figure that release 1.0 no longer           the release placement, with sign-off's slack,  r26 setup by 4.5 ps, so the builder stays
+             has. Trial f beat r22 on every figure it measured,              clocks, electrical, routing, antenna, LVS and  (builder against trunk table)
              but its power, routing, LVS and ECO were never                  power checks and the own clock report
              measured
 D2           Release 1.0's ECO carries 224 second buffers on SRAM   medium   Release 1.1 makes the ECO with the script of   release 1.1's make signoff (not yet run)
@@ -110,9 +110,9 @@ D2           Release 1.0's ECO carries 224 second buffers on SRAM   medium   Rel
 D3           The views have no typical corner and no scan shift     medium   Typical Liberty and SPEF, and a shift model    ``make handoff-check`` and its negative
              model, so the chip cannot time its scan hookup at               for each revision and corner, one session      on r24's block and r24e2 (twelve models a
              25 MHz                                                          each, read back at every corner and mode       revision within 0.17 ps); release 1.1
-D4           The ECO's detailed routes rework parts of frozen clock medium   None in this job. The ECO script stays as it   ``make eco-report`` on the trunk block
-             nets (11 in r24e2), and its new wires couple to clock           is, and the count of clock nets with new       (run record r25) and in release 1.1
-             wires, which is the cause of the setup-loss row                 wires is recorded against r24e2's
+D4           The ECO's detailed routes rework parts of frozen clock medium   None in this job. The ECO script stays as it   make eco-report in release 1.1's make
+             nets (11 in r24e2), and its new wires couple to clock           is, and the count of clock nets with new       signoff (not yet run); not made on the
+             wires, which is the cause of the setup-loss row                 wires is recorded against r24e2's              trunk blocks (run record r25)
 D5           ``ECO_SRAM_OUTPUT_SPAN`` is set but read by nothing    low      Removed; every stage rebuilds in the next      ``flow/config.mk``; release 1.1
                                                                              full run anyway
 D6           The README names a tag, ``release-1.0``, but tags do   medium   Each release is named by its commit in the     README, section Releases
@@ -123,25 +123,25 @@ D7           ``make signoff`` is not safe in 47 GB: with both       high     The
              stopped by the out-of-memory killer (two sign-off               through the run and its peak recorded
              processes at 10.4 and 7.7 GB, eight KLayout DRC
              processes at 1.8 to 4.1 GB each)
-E1           A clock routed in detail and held before hold repair   high     Not the order taken. The trim is made after    run record r25: no leaf split by the
-             loses its sinks: legalization moves a register off              the full route, with every cell that was       repair after routing (0 buffers beside
-             its held leaf wire (an open, or a short the router              there before it locked, so only the pads and   registers), sign-off routing and LVS
+E1           A clock routed in detail and held before hold repair   high     Not the order taken. The trim is made after    run record r25: no leaf split in r25, six
+             loses its sinks: legalization moves a register off              the full route, with every cell that was       buffers in r26; routing and LVS pass on
+             its held leaf wire (an open, or a short the router              there before it locked, so only the pads and   r26 only
              does not count, as in r24e)                                     the new hold cells are placed
-E2           A trim after the full route breaks repaired hold: an   high     Hold repair runs again in the trim stage, on   run record r25: hold at both corners
-             early leaf delayed by 0.1 to 0.2 ns at slow moves its           new cells only with every earlier cell         after the trim (sign-off)
-             capture registers 45 to 90 ps at fast                           locked, then the route, extraction and the
+E2           A trim after the full route breaks repaired hold: an   high     Hold repair runs again in the trim stage, on   not covered: the trim stage stopped in its
+             early leaf delayed by 0.1 to 0.2 ns at slow moves its           new cells only with every earlier cell         hold repair (t32, run record r25) before
+             capture registers 45 to 90 ps at fast                           locked, then the route, extraction and the     any route
                                                                              sign-off check of the trimmed block
 E3           The trunk cannot be expected to close the ECO's        medium   The row stays open and gets the new figure     the ECO's own setup-loss check in
              setup-loss row: leaf nets run on the default rule in            and cause                                      release 1.1's make signoff (not yet run)
              the lower metals where the ECO's hold cells go, and
              about 180 registers arrive per picosecond near the
              mean from which the port budgets count
-E4           A routed trial judged only on slack, clocks and        medium   The trial runs slack, clocks, electrical,      run record r25 (its sign-off run)
-             electrical misses what a held clock breaks (r24e:               routing, antenna, LVS and power. No wire is
+E4           A routed trial judged only on slack, clocks and        medium   The trial runs slack, clocks, electrical,      run record r25: its sign-off run found the
+             electrical misses what a held clock breaks (r24e:               routing, antenna, LVS and power. No wire is    184 opens that the router had not counted
              routing 4 of 6, LVS 11 of 12)                                   held FIXED in the trim, so no mark needs
                                                                              releasing before the antenna check
 E5           An acceptance of every base target would reject the    medium   Acceptance is every sign-off check of the      run record r25 (builder against trunk
-             better tree, since the plan's 150 ps is the own clock           trial, the own report's spread below r22's     table)
+             better tree, since the plan's 150 ps is the own clock           trial, the own report's spread below r22's     table and decision)
              report and not sign-off's clocks check                          (0.869 ns slow, 0.424 ns fast), and less clock
                                                                              power and insertion delay than r22; 150 ps
                                                                              stays a target with its best figure

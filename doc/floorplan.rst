@@ -160,6 +160,18 @@ and 3 in the crossing. The plan for the tree is:
 clk_reg reaches only the register file and its side of the crossing (272
 flip-flops) near the south pins, and gets a short tree of its own.
 
+OpenROAD's tree builder makes the tree (``CLOCK_STRUCTURE=builder``). Our
+own trunk (``CLOCK_STRUCTURE=trunk``, ``flow/clock_trunk.tcl`` and
+``flow/clock_route_trim.tcl``) bisects each gated net's sinks into clusters
+of at most 8, hangs each gate and SRAM clock pin where its registers'
+arrival matches, routes every clock net on Metal4 and Metal5 with the
+default rule, and trims the tree on those global routes with every leaf held
+to 0.12 ns of clock-pin slew. Routed on the release placement it drew
+7.1 mW less clock power than the builder, arrived 0.86 ns earlier and spread
+half as much, but two lane 0 paths missed setup by 4.5 ps, so it is not the
+default (run record r25). A double-width rule on its trunk nets left 184 of
+them open after detailed routing.
+
 Scan
 ----
 

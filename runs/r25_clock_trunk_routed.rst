@@ -56,8 +56,8 @@ On the extracted routes of the repaired block clk_core's registers spread
 Trim on the extracted routes
 ----------------------------
 
-The trim stage ran on r25's repaired block (commit 11f54e6). The leaf means
-of clk_core, slow corner, extracted::
+The trim stage ran on r25's repaired block (t30, commit 11f54e6). The
+leaf means of clk_core, slow corner, extracted::
 
     trim: clk_core leaf means at quantiles 0, 0.1, 0.5, 0.8, 0.9, 0.95 and 1: 2.659 2.783 2.866 2.910 2.946 2.977 3.043 ns
     trim: clk_core target 2.866 ns (quantile 0.50 of 1570 leaves), 473 leaves early, 7 leaves left alone
@@ -121,3 +121,118 @@ The fix, made once: the trunk nets keep the default rule, and every clock
 net stays on Metal4 and Metal5 (commit 00a934f). The trim stage stays off
 by default (``CLOCK_POST_TRIM=0``) until a routed run has passed sign-off
 with it.
+
+r26: the trunk on the default rule
+----------------------------------
+
+r26 made the clock-tree, route, repair and final stages again with that fix
+(commit 00a934f, same placement, 12 threads; about 34, 30, 21 and 5 min). At
+the clock-tree stage the spread on global routes came to 0.185 ns. The repair
+after routing put 6 buffers beside registers of leaves whose extracted
+clock-pin slew was over 0.15 ns (r25: none), so the tree moved after its
+trim there. Sign-off, same checks (6 jobs, 12 min)::
+
+    PASS  antenna      1 of 1 items passed, 68 s
+    PASS  electrical   19 of 19 items passed, 208 s
+    FAIL  slack        38 of 39 items passed, 209 s
+            fail setup/func/slow_1p08V_125C: -0.004544 ns (at least 0), g_lane[0].u_lane.shift_qi[1]$_DFF_P_/Q to g_lane[0].u_lane.u_scale_im.a_held[2]$_DFF_P_/D; 2 of 24904 endpoints miss, by 0.008651 ns in all
+    PASS  clocks       16 of 16 items passed, 348 s
+    PASS  power        4 of 4 items passed, 419 s
+    PASS  routing      6 of 6 items passed, 425 s
+    PASS  lvs          12 of 12 items passed, 725 s
+
+Without the double-width rule the trunk routes clean, but its registers
+spread 0.484 ns at the slow corner (r25: 0.386 ns), and two lane 0 endpoints
+miss setup by 4.5 and 4.1 ps. The failing path is a 6.15 ns data path whose
+capture register sits on an early leaf: in sign-off's report its clock
+arrives 0.278 ns before the launch register's (2.749 against 3.027 ns). The
+two branches part at ``clock_trunk_1391``, and the launch branch passes
+three delay cells of the clock-tree stage's trim. The trim after routing is
+meant for exactly such early leaves.
+
+t32 ran the trim stage on r26's repaired block (``CLOCK_POST_TRIM=1``)::
+
+    trim: clk_core target 3.072 ns (quantile 0.50 of 1574 leaves), 362 leaves early, 7 leaves left alone
+    trim: clk_core 362 leaves padded, 2 of them with delay cells, 0 still early
+    trim: padded, estimated clk_core 11968 registers 2.997 to 3.415 ns, median 3.091, spread 0.418
+
+and then stopped with signal 11 inside its hold repair, in the timer's
+search (``sta::ArrivalVisitor::pruneCrprArrivals``, from
+``rsz::RepairHold::repairEndHold``). The same crash had stopped two of the
+pad trials on r25's block, after pads had been taken out again, and in t32
+none was. The trim stage has not finished on any block.
+
+Builder against trunk
+---------------------
+
+Sign-off figures are from the sign-off runs (power on the workload activity
+at the typical corner, clock arrival as sign-off reports it); spread,
+insertion delay, levels, cells, hold buffers, area and wire length from
+``make check-clocks``, ``make report-clock-figures`` and ``make
+check-hold-share`` on each final database. r22's figures are those of
+r24's block, which equals it.
+
+=================================== ================ ================ ================
+figure                              r22 (builder)    r25 (trunk,      r26 (trunk)
+                                                     double width)
+=================================== ================ ================ ================
+sign-off checks of the trial        pass             routing, LVS     slack fails
+                                                     fail             (-0.005 ns)
+clock network power                 35.75 mW         27.89 mW         28.62 mW
+total power                         119.09 mW        110.77 mW        111.55 mW
+clk_core arrival, slow (sign-off)   3.748 ns         2.691 ns         2.890 ns
+clk_core arrival, typical           2.370 ns         1.706 ns         1.828 ns
+clk_core arrival, fast              1.614 ns         1.154 ns         1.230 ns
+mean register arrival, slow         3.971 ns         2.864 ns         3.072 ns
+spread, slow (own report)           0.869 ns         0.386 ns         0.484 ns
+spread, fast (own report)           0.424 ns         0.205 ns         0.221 ns
+port skew (sign-off figure)         0.406 ns         0.168 ns         0.218 ns
+levels to registers                 20 to 34         13 to 20         13 to 19
+levels to SRAM clock pins           30 to 34         16 to 18         16 to 18
+clock cells (clk_core)              3,435            3,152            3,019
+clock cell area, both clocks        111,036 um2      80,129 um2       77,999 um2
+worst clock-net transition, slow    0.332 ns         0.320 ns         0.408 ns
+setup WNS, slow (sign-off)          +0.015 ns        +0.096 ns        -0.005 ns
+setup TNS, slow (sign-off)          0                0                -0.009 ns
+hold, fast (sign-off)               +0.024 ns        +0.023 ns        +0.077 ns
+hold, slow (sign-off)               +0.122 ns        +0.153 ns        +0.114 ns
+hold buffers (share of cell area)   4,005 (3.34%)    2,822 (2.41%)    2,757 (2.36%)
+standard-cell area                  1.956 mm2        1.909 mm2        1.905 mm2
+wire length                         5.667 m          5.598 m          5.602 m
+clock-net wire length               0.513 m          0.467 m          0.481 m
+=================================== ================ ================ ================
+
+Clock cells by type (clk_core): r22 has 1,197 ``buf_16``, 2,169 ``buf_8``, 12
+``buf_2`` and 57 clock gates; r26 894 ``buf_16``, 745 ``buf_8``, 730
+``buf_4``, 312 ``buf_2``, 48 ``buf_1``, 227 ``dlygate4sd1`` and 6
+``dlygate4sd3`` as delay cells of the trim, and the 57 gates. The clock
+pictures are runs/r22_clock_nets.png and runs/r26_clock_nets.png.
+
+Decision
+--------
+
+The trunk is better than the builder on every clock figure: a fifth less
+clock power (7.1 mW, 6% of the block's power), 0.86 ns less insertion delay
+at the slow corner, about half the spread, 30% less clock cell area and 31%
+fewer hold buffers.
+It does not meet the acceptance, because the routed trial fails a sign-off
+check. The first cause (open and minimum-area faults on the double-width
+rule) was fixed once; on the default rule the larger spread leaves two
+lane 0 paths 4.5 ps short, and the trim that would take the early leaves
+up has not run to the end. So the builder stays the default
+(``CLOCK_STRUCTURE=builder``), release 1.1 goes out on the builder's tree,
+and the trunk remains selectable with these figures on record.
+
+What failed or went unchecked
+-----------------------------
+
+- The trim after routing (t30, t31, t32) never finished: the router on r25's
+  open trunk nets, then the timer's crash. Its spread and hold after a
+  route are unknown.
+- The plan's 150 ps: best routed figure 0.386 ns (r25, which fails routing
+  and LVS); 0.484 ns on the routable trunk (r26).
+- The ECO was not made on either trunk block, so its added cells and the
+  clock nets it reworks (11 in r24e2) were not measured on the trunk.
+- r25 and r26 ran only the seven checks above, not a full sign-off.
+- Power on the default activity was used only to choose the trim's target;
+  the figures in the table are sign-off's.

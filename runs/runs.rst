@@ -55,6 +55,11 @@ t26   ECO trial, keep-away  n/a       n/a        n/a      n/a        0      1.96
 t27   ECO trial (stopped)   n/a       n/a        n/a      n/a        24034  n/a     r24_make_signoff.rst
 r24e  ECO, clock wires held +0.015    0          +0.061   0          1      1.96    r24_make_signoff.rst
 r24e2 ECO of record         +0.015    0          +0.061   0          0      1.96    r24_make_signoff.rst
+r25   trunk trial, sign-off +0.096    0          +0.023   0          392    1.91    r25_clock_trunk_routed.rst
+t30   r25's trim (stopped)  n/a       n/a        n/a      n/a        n/a    n/a     r25_clock_trunk_routed.rst
+t31   trim, pads moved      n/a       n/a        n/a      n/a        n/a    n/a     r25_clock_trunk_routed.rst
+r26   trunk trial, default  -0.005    -0.009     +0.077   0          0      1.90    r25_clock_trunk_routed.rst
+t32   r26's trim (crashed)  n/a       n/a        n/a      n/a        n/a    n/a     r25_clock_trunk_routed.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -106,3 +111,15 @@ and 1dbe814. r24e's row gives its sign-off's timing reports (the run was
 stopped in drc) and the short that its routing check found; r24e2's row
 gives its own finished sign-off's figures (hold with the ECO's 60 ps of
 uncertainty).
+r25 is the designed trunk routed on a copy of r24's placement (clock-tree
+stage to final stage); its row gives sign-off's figures from ``--only
+slack,clocks,electrical,routing,antenna,lvs,power`` (hold at the fast
+corner), and its DRC column the rule faults of sign-off's routing check, which
+also found 184 open trunk nets. t30 is the trim stage on r25's repaired
+block, stopped by the router (DRT-0206 on 114 trunk nets); t31 is the same
+with the pads among the registers, stopped once r25's sign-off showed the
+opens before any trim.
+r26 is r25 made again from the clock-tree stage with the trunk nets on the
+default routing rule, with sign-off's figures from the same seven checks;
+t32 is the trim stage on r26's repaired block, stopped by signal 11 in its
+hold repair.
