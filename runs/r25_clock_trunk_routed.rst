@@ -228,7 +228,10 @@ What failed or went unchecked
 
 - The trim after routing (t30, t31, t32) never finished: the router on r25's
   open trunk nets, then the timer's crash. Its spread and hold after a
-  route are unknown.
+  route are unknown. The pad step alone ran to the end in every trial, and
+  the crash came in the next full timing update after many pads, so the
+  next try is to save the padded database and repair hold in a session of
+  its own.
 - The plan's 150 ps: best routed figure 0.386 ns (r25, which fails routing
   and LVS); 0.484 ns on the routable trunk (r26).
 - The ECO was not made on either trunk block, so its added cells and the
