@@ -229,9 +229,12 @@ What failed or went unchecked
 - The trim after routing (t30, t31, t32) never finished: the router on r25's
   open trunk nets, then the timer's crash. Its spread and hold after a
   route are unknown. The pad step alone ran to the end in every trial, and
-  the crash came in the next full timing update after many pads, so the
-  next try is to save the padded database and repair hold in a session of
-  its own.
+  the crash came in the next full timing update after many pads. A probe
+  on r26's repaired block saved the padded database (364 cells) and ran
+  hold repair on it in a new session: it finished without the crash (14
+  hold buffers, hold met at both corners and setup -0.196 ns in the flow's
+  timing, which reads r26's block 0.19 ns worse than sign-off). The next try
+  splits the stage that way; the probe was not routed.
 - The plan's 150 ps: best routed figure 0.386 ns (r25, which fails routing
   and LVS); 0.484 ns on the routable trunk (r26).
 - The ECO was not made on either trunk block, so its added cells and the
