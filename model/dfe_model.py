@@ -11,9 +11,17 @@ TAPS = 16
 QPSK = 0
 QAM16 = 1
 
-# Fractional bits of a DFX part by its exponent
+# Fractional bits of a DFX part by its exponent: pi, k and c use COARSE in the
+# coarse range, matrix entries MATRIX_COARSE
 FINE = 16
 COARSE = 8
+MATRIX_COARSE = 10
+
+# Diagonal load of a tap that is not held, at 24 fractional bits (2^-11)
+DIAGONAL_LOAD = 1 << 13
+
+# Largest INIT_SCALE that the coarse matrix range holds (15.996)
+INIT_SCALE_MAX = 0x0FFF
 ZERO_DFX = (0, FINE)
 ONE = 1 << 16
 
@@ -108,32 +116,39 @@ def wrap(x, bits):
     return x - (1 << bits) if x >> (bits - 1) else x
 
 
+def fits(x, bits):
+    """A wide sum, which the formats keep inside its signed range."""
+    if not -(1 << (bits - 1)) <= x < (1 << (bits - 1)):
+        raise OverflowError(f"{x} overflows {bits} bits")
+    return x
+
+
 def to_signed(word, bits):
     return wrap(word, bits)
 
 
 # Dual fixed point
 
-def dfx(wide, frac):
-    fine = rnd(wide, frac - 16)
+def dfx(wide, frac, coarse=COARSE):
+    fine = rnd(wide, frac - FINE)
     if -16384 <= fine <= 16383:
         return (fine, FINE)
-    return (sat(rnd(wide, frac - 8), 15), COARSE)
+    return (sat(rnd(wide, frac - coarse), 15), coarse)
 
 
-def dfx_scale(part, factor):
+def dfx_scale(part, factor, coarse=COARSE):
     significand, frac = part
-    return dfx(significand * factor, frac + 16)
+    return dfx(significand * factor, frac + 16, coarse)
 
 
 def dfx_word(part):
     significand, frac = part
-    exponent = 1 if frac == COARSE else 0
+    exponent = 0 if frac == FINE else 1
     return (exponent << 15) | (significand & 0x7FFF)
 
 
-def dfx_from_word(word):
-    frac = COARSE if (word >> 15) & 1 else FINE
+def dfx_from_word(word, coarse=COARSE):
+    frac = coarse if (word >> 15) & 1 else FINE
     return (to_signed(word, 15), frac)
 
 
@@ -275,10 +290,11 @@ class SymbolLoop:
             for j in range(i, TAPS):
                 self.matrix[i][j] = (ZERO_DFX, ZERO_DFX)
             if self.used[i]:
-                self.matrix[i][i] = ((init_scale, COARSE), ZERO_DFX)
+                self.matrix[i][i] = ((min(init_scale, INIT_SCALE_MAX) << 2, MATRIX_COARSE), ZERO_DFX)
 
     def initial_pi(self, u, init_scale):
-        self.pi = [(dfx(init_scale * u_i, 19), dfx(init_scale * u_q, 19)) for u_i, u_q in u]
+        scale = min(init_scale, INIT_SCALE_MAX)
+        self.pi = [(dfx(scale * u_i, 19), dfx(scale * u_q, 19)) for u_i, u_q in u]
 
     def initialise(self, u0, config):
         self.weights = [(0, 0)] * TAPS
@@ -299,7 +315,7 @@ class SymbolLoop:
         a_sum = 0
         for (u_i, u_q), ((pi_i, p_i), (pi_q, p_q)) in zip(u, self.pi):
             a_sum += align(u_i * pi_i, 11 + p_i, 20) + align(u_q * pi_q, 11 + p_q, 20)
-        a_sum = wrap(a_sum, 34)
+        a_sum = fits(a_sum, 34)
         guard = a_sum < 0
         if guard:
             self.gain = [(ZERO_DFX, ZERO_DFX)] * TAPS
@@ -313,7 +329,7 @@ class SymbolLoop:
                 continue
             parts = []
             for significand, frac in self.pi[i]:
-                parts.append(dfx(wrap(shift_right(significand * inverse, lead + frac - 24), 34), 20))
+                parts.append(dfx(fits(shift_right(significand * inverse, lead + frac - 24), 34), 20))
             gain.append(tuple(parts))
         self.gain = gain
         return False
@@ -364,7 +380,7 @@ class SymbolLoop:
         for ((pi_i, p_i), (pi_q, p_q)), (u_i, u_q) in zip(self.pi, scaled):
             c_re += align(pi_i * u_i, 11 + p_i, 20) + align(pi_q * u_q, 11 + p_q, 20)
             c_im += align(pi_i * u_q, 11 + p_i, 20) - align(pi_q * u_i, 11 + p_q, 20)
-        (c_i, g_i), (c_q, g_q) = dfx(wrap(c_re, 34), 20), dfx(wrap(c_im, 34), 20)
+        (c_i, g_i), (c_q, g_q) = dfx(fits(c_re, 34), 20), dfx(fits(c_im, 34), 20)
 
         # next pi
         next_pi = []
@@ -372,8 +388,8 @@ class SymbolLoop:
             (k_i, p_i), (k_q, p_q) = self.gain[i]
             t_re = v[i][0] - align(k_i * c_i, p_i + g_i, 20) + align(k_q * c_q, p_q + g_q, 20)
             t_im = v[i][1] - align(k_i * c_q, p_i + g_q, 20) - align(k_q * c_i, p_q + g_i, 20)
-            next_pi.append((dfx_scale(dfx(wrap(t_re, 34), 20), tap_scale[i]),
-                            dfx_scale(dfx(wrap(t_im, 34), 20), tap_scale[i])))
+            next_pi.append((dfx_scale(dfx(fits(t_re, 35), 20), tap_scale[i]),
+                            dfx_scale(dfx(fits(t_im, 35), 20), tap_scale[i])))
 
         # P update and held flags
         held = 0
@@ -389,14 +405,17 @@ class SymbolLoop:
                           - align(k_i * pi_i, p_i + q_i, 24) - align(k_q * pi_q, p_q + q_q, 24))
                 acc_im = (align(m_im, f_im, 24)
                           - align(k_q * pi_i, p_q + q_i, 24) + align(k_i * pi_q, p_i + q_q, 24))
+                if j == i and not (self.held_before >> i) & 1:
+                    acc_re += DIAGONAL_LOAD
                 factor = entry_scale[i][j]
-                real = dfx_scale(dfx(wrap(acc_re, 40), 24), factor)
+                real = dfx_scale(dfx(fits(acc_re, 40), 24, MATRIX_COARSE), factor, MATRIX_COARSE)
                 if j == i:
                     self.matrix[i][i] = (real, ZERO_DFX)
-                    if real[0] << (FINE - real[1]) >= 16 << FINE:
+                    if real[0] << (FINE - real[1]) >= 4 << FINE:
                         held |= 1 << i
                 else:
-                    self.matrix[i][j] = (real, dfx_scale(dfx(wrap(acc_im, 40), 24), factor))
+                    imag = dfx_scale(dfx(fits(acc_im, 40), 24, MATRIX_COARSE), factor, MATRIX_COARSE)
+                    self.matrix[i][j] = (real, imag)
 
         self.pi = next_pi
         self.held_before = self.held_last

@@ -30,6 +30,9 @@ def test_rnd_and_align():
     assert dm.align(-1, 27, 20) == -1
     assert dm.align(3, 19, 20) == 6
     assert dm.wrap(1 << 33, 34) == -(1 << 33)
+    assert dm.fits((1 << 33) - 1, 34) == (1 << 33) - 1
+    with pytest.raises(OverflowError):
+        dm.fits(1 << 33, 34)
 
 
 @pytest.mark.parametrize("wide, frac, expected", [
@@ -52,11 +55,21 @@ def test_dfx_conversion(wide, frac, expected):
     assert dm.dfx(wide, frac) == expected
 
 
+@pytest.mark.parametrize("wide, frac, expected", [
+    (16384, 16, (256, dm.MATRIX_COARSE)),
+    ((16383 << 14) + (1 << 13), 24, (16383, dm.MATRIX_COARSE)),
+    (-(1 << 40), 24, (-16384, dm.MATRIX_COARSE)),
+])
+def test_matrix_dfx_conversion(wide, frac, expected):
+    assert dm.dfx(wide, frac, dm.MATRIX_COARSE) == expected
+
+
 def test_dfx_word_round_trip():
     for part in [(16383, dm.FINE), (-16384, dm.FINE), (-1, dm.COARSE), (4096, dm.COARSE)]:
         assert dm.dfx_from_word(dm.dfx_word(part)) == part
     assert dm.dfx_word((-1, dm.COARSE)) == 0xFFFF
     assert dm.dfx_word((2048, dm.COARSE)) == 0x8800
+    assert dm.dfx_from_word(0x8800, dm.MATRIX_COARSE) == (2048, dm.MATRIX_COARSE)
 
 
 def test_scale_by_one_keeps_value():
@@ -224,7 +237,7 @@ def test_guard_reinitialises_matrix():
     assert loop.run_pass(u, u, (100, 100), config)
     assert loop.reinits == 1
     assert loop.weights == [(5, -7)] * dm.TAPS
-    assert loop.matrix[0][0] == ((config.init_scale, dm.COARSE), dm.ZERO_DFX)
+    assert loop.matrix[0][0] == ((config.init_scale << 2, dm.MATRIX_COARSE), dm.ZERO_DFX)
     assert loop.matrix[0][1] == (dm.ZERO_DFX, dm.ZERO_DFX)
     assert loop.pi[0] == (dm.dfx(config.init_scale * 1000, 19), dm.dfx(config.init_scale * -500, 19))
 
@@ -239,3 +252,71 @@ def test_held_flags_act_two_passes_later():
     assert entry_scale[0][0] == dm.ONE
     assert entry_scale[0][2] == config.lam_isqrt
     assert entry_scale[2][3] == config.lam_inv
+
+
+def test_initial_scale_is_clamped_below_16():
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    loop.initialise([(2047, -2048)] * dm.TAPS, dm.Config(init_scale=0x7FFF))
+    assert loop.matrix[5][5][0] == (0x0FFF << 2, dm.MATRIX_COARSE)
+    assert loop.pi[5] == (dm.dfx(0x0FFF * 2047, 19), dm.dfx(0x0FFF * -2048, 19))
+
+
+def test_held_at_a_quarter_of_the_matrix_range():
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    config = dm.Config()
+    u = [(0, 0)] * dm.TAPS
+    loop.initialise(u, config)
+    loop.matrix[0][0] = ((4096, dm.MATRIX_COARSE), dm.ZERO_DFX)
+    loop.matrix[1][1] = ((4000, dm.MATRIX_COARSE), dm.ZERO_DFX)
+    loop.held_before = 0b11
+    loop.matrix_pass(u, config)
+    # scaled by 1, no load: 4.0 is held, 3.906 is not
+    assert loop.matrix[0][0][0] == (4096, dm.MATRIX_COARSE)
+    assert loop.matrix[1][1][0] == (4000, dm.MATRIX_COARSE)
+    assert loop.held_last & 0b11 == 0b01
+
+
+def test_diagonal_load_only_where_not_held():
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    config = dm.Config(lam_inv=dm.ONE, lam_isqrt=dm.ONE)
+    u = [(0, 0)] * dm.TAPS
+    loop.initialise(u, config)
+    loop.matrix[0][0] = ((1000, dm.FINE), dm.ZERO_DFX)
+    loop.matrix[1][1] = ((1000, dm.FINE), dm.ZERO_DFX)
+    loop.matrix[0][1] = ((1000, dm.FINE), (0, dm.FINE))
+    loop.held_before = 0b10
+    loop.matrix_pass(u, config)
+    # 2^-11 is 32 fine steps; off-diagonal entries get none
+    assert loop.matrix[0][0][0] == (1032, dm.FINE)
+    assert loop.matrix[1][1][0] == (1000, dm.FINE)
+    assert loop.matrix[0][1][0] == (1000, dm.FINE)
+
+
+def test_t_needs_35_bits():
+    # v at its bound (32 products of a full-scale matrix part and u'') and k c at
+    # its bound (two products of coarse parts at -64) in the same direction
+    v = 32 * dm.align(16384 * 4096, 11 + dm.MATRIX_COARSE, 20)
+    kc = 2 * dm.align(16384 * 16384, 2 * dm.COARSE, 20)
+    assert v + kc >= 1 << 33
+    assert dm.fits(v + kc, 35) == v + kc
+
+
+def three_arrival_channel():
+    A = channel.arrival
+    return [
+        [A(1, 0.45, 21), A(5, 0.25, 102), A(27, 0.15, -38)],
+        [A(17, 0.45, 98), A(25, 0.25, 35), A(31, 0.15, -41)],
+        [A(0, 0.45, 135), A(25, 0.25, 1), A(28, 0.15, -55)],
+        [A(6, 0.45, -50), A(14, 0.25, 121), A(28, 0.15, 178)],
+    ]
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3, 4])
+def test_three_arrival_channel_stays_equalized(seed):
+    import gen_cases
+    decisions = 1100
+    config = dm.Config(mod=dm.QAM16)
+    symbols, _, samples = gen_cases.track(config, three_arrival_channel(), decisions, seed=seed)
+    training = dm.run_training(samples, config, decisions)
+    assert training.loop.reinits == 0
+    assert gen_cases.symbol_errors(training, symbols, decisions) <= 11
