@@ -66,6 +66,8 @@
       "+test=fade",
       "+test=fullscale",
       "+test=fourarrivals",
+      "+test=threearrivals",
+      "+test=widesums",
       "+test=modchange",
       "+test=retrain",
       "+test=starve +seed=3",

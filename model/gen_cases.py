@@ -311,6 +311,49 @@ def sparse(writer):
                 note="raised THRESHOLD, 1, 2, 3 and 0 arrivals used")
 
 
+def three_arrival_channel():
+    return [
+        [A(1, 0.45, 21), A(5, 0.25, 102), A(27, 0.15, -38)],
+        [A(17, 0.45, 98), A(25, 0.25, 35), A(31, 0.15, -41)],
+        [A(0, 0.45, 135), A(25, 0.25, 1), A(28, 0.15, -55)],
+        [A(6, 0.45, -50), A(14, 0.25, 121), A(28, 0.15, 178)],
+    ]
+
+
+def threearrivals(writer):
+    decisions = 1100
+    config = dm.Config(mod=dm.QAM16)
+    symbols, _, samples = track(config, three_arrival_channel(), decisions, seed=1)
+    training = dm.run_training(samples, config, decisions)
+    wrong = symbol_errors(training, symbols, decisions)
+    print(f"threearrivals: symbol errors {wrong}, reinitialisations {training.loop.reinits}")
+    quality("threearrivals", config, samples, training, decisions)
+
+    # A matrix that loses its positive definiteness turns these decisions wrong
+    # by the hundred. A floating-point RLS makes 4 wrong on the same samples.
+    assert wrong <= decisions // 100 and training.loop.reinits == 0
+    writer.case("threearrivals", config, samples, training.decisions[:decisions],
+                register_checks(training),
+                note="16-QAM, three arrivals a branch spread over 31 symbols, 1,100 decisions")
+
+
+def widesums(writer):
+    decisions = 100
+    config = dm.Config(mod=dm.QAM16, lam=0x8000, lam_inv=0x1FFFF, lam_isqrt=0x16A0A,
+                       init_scale=0x0FFF, threshold=0)
+    rng = np.random.default_rng(11)
+    raw = rng.integers(-2048, 2048, size=(dm.samples_needed(decisions), dm.BRANCHES, 2))
+    samples = [[(int(raw[s, b, 0]), int(raw[s, b, 1])) for b in range(dm.BRANCHES)]
+               for s in range(len(raw))]
+
+    # The model raises if a wide sum leaves its width
+    training = dm.run_training(samples, config, decisions)
+    print(f"widesums: reinitialisations {training.loop.reinits}")
+    writer.case("widesums", config, samples, training.decisions[:decisions],
+                register_checks(training),
+                note="lambda 0.5, INIT_SCALE 0x0FFF, uniform samples, every arrival used")
+
+
 README_HEAD = """\
 Test cases
 ==========
@@ -352,6 +395,8 @@ GENERATORS = {
     "fourarrivals": fourarrivals,
     "starve": starve,
     "sparse": sparse,
+    "threearrivals": threearrivals,
+    "widesums": widesums,
 }
 
 

@@ -1376,6 +1376,8 @@ module haarlem_dfe_tb;
       "fade":         run_case(case_name_or("fade"));
       "fullscale":    run_case(case_name_or("fullscale"));
       "fourarrivals": run_case(case_name_or("fourarrivals"));
+      "threearrivals": run_case(case_name_or("threearrivals"));
+      "widesums":     run_case(case_name_or("widesums"));
       "modchange":    run_case(case_name_or("modchange"), 1'b1);
       "retrain":      run_case(case_name_or("retrain"), 1'b1);
       "starve":       test_starve();
