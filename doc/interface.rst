@@ -92,7 +92,8 @@ address name          access where  fields
                                     0.5 or more
 0x03    LAMBDA_INV    RW     local  [16:0] lambda^-1, value X / 2^16
 0x04    LAMBDA_ISQRT  RW     local  [16:0] lambda^-1/2, value X / 2^16
-0x05    INIT_SCALE    RW     local  [14:0] delta^-1, value X / 2^8, below 16.0
+0x05    INIT_SCALE    RW     local  [14:0] delta^-1, value X / 2^8, below 16.0.
+                                    A larger value acts as 0x0FFF.
 0x06    THRESHOLD     RW     local  [31:0] peak threshold on the profile
 0x07    PROF_ADDR     RW     local  [7:0] profile address for PROF_DATA
 0x08    STATUS        R      core   [1:0] state: 0 idle, 1 training, 2 track
