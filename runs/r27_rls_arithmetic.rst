@@ -1,0 +1,112 @@
+r27: the RLS arithmetic on channels with spread arrivals, and the wide sums
+=========================================================================
+
+Up to r26 the matrix held its coarse entries in steps of 2^-8 (below 64), a
+tap was held at a diagonal of 16.0, and t = v - k c was formed in 34 bits.
+The bench compares the RTL with the bit-true model, so neither fault below
+could show there: the RTL followed the model bit for bit.
+
+The equalizer lost on three spread arrivals
+--------------------------------------------
+
+The channel has three arrivals a branch at 0.45, 0.25 and 0.15 with delays up
+to 31 symbols (branch 0 at 1, 5 and 27; branch 1 at 17, 25 and 31; branch 2
+at 0, 25 and 28; branch 3 at 6, 14 and 28), 30 dB, 16-QAM, reset settings
+(lambda 0.99, INIT_SCALE 8.0) and 1,100 tracking decisions. The model made
+504, 629, 276 and 435 wrong decisions for noise seeds 1 to 4, with 4 to 7
+reinitialisations, where a floating-point RLS of the same structure makes 4,
+6, 3 and 0.
+
+The cause, traced in the model for seed 1: over the used taps P's smallest
+eigenvalue fell below zero 90 to 115 passes after each initialisation, while
+its diagonal stayed positive. Six used taps then had their diagonals in the
+coarse range, whose step of 2^-8 is as large as an eigenvalue near 0.01, so
+the rounding of a pass moves that eigenvalue by about its own size. The guard
+tests only the current u^H P u, and a_sum turned negative 50 to 80 passes
+later, while k came from an indefinite P and drove the taps away. After three
+or four such cycles the decision-directed loop did not recover.
+
+The fix has two parts, both in the specification's sections Dual fixed point
+and Forgetting and the matrix guard:
+
+- Matrix entries have their own coarse range, X / 2^10 (below 16). pi, k and
+  c keep X / 2^8 (below 64). A tap is held at a diagonal of 4.0, a quarter of
+  the new range, which is still a coarse significand of 4096. INIT_SCALE is
+  taken as at most 0x0FFF, the largest value the range holds.
+- The write-back of every diagonal entry whose tap is not held adds 2^-11
+  before rounding and scaling. A held tap gets none, so a dead tap's diagonal
+  does not climb to the end of the range.
+
+The step and the load were chosen in trials on a copy of the model with
+both as settings (not kept), on the four seeds and on random channels of the
+kind below. A coarse step of 2^-9 without a load (range 32, held at 8.0) made
+176, 39, 124 and 237 wrong on seeds 1 to 4. A step of 2^-10 without a load
+made 161, 7, 4 and 0, with 45 reinitialisations over 60 channels. With the
+step of 2^-10 and the load, seeds 1 to 4 give 4, 6, 4 and 0 at 2^-12 and at
+2^-11. Over 120 channels at lambda 0.995 a load of 2^-12 left 29
+reinitialisations and 2^-11 left 4; at 0.95, 0.98 and 0.99 neither left any.
+2^-12 made about 10% fewer wrong decisions over the channels at 0.99 (38,515
+against 44,232 over 200), most of them on channels that no RLS here
+equalizes. We took 2^-11 for its margin.
+
+=========================== ============== ============== ==============
+seed (the channel above)    before         after          float RLS
+=========================== ============== ============== ==============
+1                           504 (5 reinit) 4 (0)          4
+2                           629 (4)        6 (0)          6
+3                           276 (7)        4 (0)          3
+4                           435 (6)        0 (0)          0
+=========================== ============== ============== ==============
+
+``model/channel_sweep.py`` runs 60 random channels of that kind (three
+arrivals a branch at 0.45, 0.25 and 0.15, delays below 40, random phases,
+30 dB, 1,100 decisions), with the floating-point recursion on the model's
+own pick::
+
+    before: float RLS within 1% on 14 of 60 channels; bit-true model within 1% on 11 of those; reinitialisations 194
+    after:  float RLS within 1% on 14 of 60 channels; bit-true model within 1% on 12 of those; reinitialisations 0
+
+The two channels that stay above 1% make 14 and 20 wrong decisions, against
+0 and 11 for the floating-point RLS. On channel 35 the count is 14 with any
+load from 0 to 2^-10, so the load is not its cause. On the bench's cases the
+case generator prints (before, after):
+
+============= ============================================ ============================================
+case          before                                       after
+============= ============================================ ============================================
+workload      -37.1 dB, 4 reinitialisations in 300          -38.0 dB, none (float RLS -38.2 dB)
+fade          -35.4 dB, 20 reinitialisations in 2,200       -36.0 dB, none (float RLS -36.4 dB)
+modchange     -37.0 dB, 1 reinitialisation                  -37.8 dB, none (float RLS -37.9 dB)
+rot0 to rot3  1 reinitialisation in three of them           none
+fullscale     4 reinitialisations in 40                     3
+threearrivals (new)                                        4 wrong of 1,100, none (float RLS 4 wrong)
+widesums      (new)                                        21 reinitialisations in 100, no wide sum
+                                                           beyond its width
+============= ============================================ ============================================
+
+The decisions of every other case are right before and after.
+
+The wide sums
+-------------
+
+With LAMBDA 0.5 and INIT_SCALE 0x0FFF, pi, k and c can reach the ends of
+their range (64), and k c alone then reaches 2^33 at 20 fractional bits, so
+t = v - k c (34 bits) could wrap. The specification claimed that no wide sum
+could overflow. The bounds are now derived in its section Number formats:
+v is below 2^30 (matrix parts below 16), k c at most 2^33, so t takes 35
+bits. a_sum, v, c and k stay within 34 bits and the write-back sum within 40.
+The model's ``fits`` raises where it used to wrap, and ``test_t_needs_35_bits``
+forms the bound. The stream of the request (uniform samples, LAMBDA 0.5,
+LAMBDA_INV 0x1FFFF, LAMBDA_ISQRT 0x16A0A, INIT_SCALE 0x0FFF, THRESHOLD 0,
+16-QAM, 100 decisions) gave no wrap in 48 draws of the previous model here, so
+the wrap itself was not reproduced; the bound shows it can occur. The new
+case widesums runs such a stream through the new model with every sum
+checked.
+
+Checks seen to fail on the previous arithmetic
+----------------------------------------------
+
+- The case generator's check on threearrivals (at most 1% wrong and no
+  reinitialisation) stops the previous model with an AssertionError.
+- ``test_three_arrival_channel_stays_equalized`` fails for all four seeds on
+  the previous model.
