@@ -15,8 +15,10 @@ R1           Gain on the serial path: the first update waited for   high     v p
                                                                               is read twice, so no queue is needed.          goal; the cycle table of the specification
 R2           No training left for training-directed tracking:       high     63 training symbols replayed from the history  ``test=rotations`` (four rotations of the
              decision-directed start locks QPSK 180 degrees off                                                              main arrival)
-R3           Regressor read the wrong end of the delay line         high     u(n) = x_b(n + d_bm); symbol n waits for       model against a known channel
-                                                                              sample n + max(d)                              (``model/test_model.py``); every bench run
+R3           Regressor read the wrong end of the delay line         high     u(n) = x_b(n + d_bm). The pass that slices     model against a known channel
+                                                                              symbol n waits for sample n + 1 + max(d),      (``model/test_model.py``); every bench run
+                                                                              because it also assembles u(n+1). The maximum
+                                                                              is over the used arrivals, 0 if none is used.
 R4           Four filter multipliers pushed the size to 43,000      medium   one complex multiplier in ``ff_fb_filter``     first synthesis cell count by unit, run
              cells                                                                                                          record in runs/
 R5           Squared profile overflowed 32 bits                     low      superseded by S2: the square is shifted by 4,  ``test=fullscale``

@@ -39,7 +39,10 @@ track       Decision-directed from symbol 63. Decisions leave on the decision
 ``CTRL.START`` in any state other than idle starts a new training at the next
 symbol boundary: the history is discarded, the next accepted sample becomes
 index 0, and decisions already sliced stay in the output queue. Outside replay
-and track a symbol boundary is any cycle.
+and track a symbol boundary is any cycle. In replay and track it is a cycle in
+which the engine has finished its pass and the next pass has not started. A
+loop that waits for samples or for ``dec_ready`` is at a symbol boundary, so
+START and STOP take effect without more input.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -84,9 +87,15 @@ For symbol n (n = 0, 1, ...) the regressor u(n) has 16 complex entries:
   previous symbols, and 0 for a symbol before 0. These four taps are always
   used.
 
-Symbol n can be filtered once sample n + max(d) is in its bank. The sixteen
-flags "tap i is used" form the mask ``used``. An unused tap has its weight,
-its regressor entry and its row and column of P held at zero.
+The sixteen flags "tap i is used" form the mask ``used``. An unused tap has
+its weight, its regressor entry and its row and column of P held at zero.
+
+Let max(d) be the largest delay of the used arrivals, or 0 when no arrival is
+used. The pass that slices symbol n starts only once sample n + 1 + max(d) is
+in its bank, because that pass also assembles u(n+1). A sample is in its bank
+once the word with its pair is written. When the input stops, the last one or
+two symbols whose samples have all arrived therefore wait for one or two more
+samples.
 
 Number formats
 --------------
@@ -331,8 +340,11 @@ Throughput
 ~~~~~~~~~~
 
 In track with back-to-back input and a ready output a symbol takes at most
-212 cycles at two lanes (0.65 Msym/s at 137.5 MHz) and 144 at three. The testbench's workload
-run measures it and prints ``FIGURE cycles_per_symbol N``.
+212 cycles at two lanes (0.65 Msym/s at 137.5 MHz), 144 at three, and 122 at
+four, which misses the lane table's 112. The sequencer starts each pass one
+cycle after the engine is ready, so at four lanes a symbol takes one cycle
+more than the engine's pass. The testbench's workload run measures it and
+prints ``FIGURE cycles_per_symbol N``.
 
 Flow control
 ~~~~~~~~~~~~
