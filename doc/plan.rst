@@ -405,12 +405,18 @@ response data. What each reset does:
 - ``rst_core_n`` alone: the core returns to idle with its configuration at
   reset values, the output queue is emptied, ``smp_ready`` and ``dec_valid``
   are low. The register file keeps its values. An access that needs the core
-  stays pending and completes after the reset. The register file then sends
-  its whole configuration again.
+  completes with an answer that the core gave before the reset, or stays
+  pending and is served after it (*Haarlem-DFE interface*, section Where
+  requests meet). The register file then sends its whole configuration again.
 - ``rst_reg_n`` alone: the register file returns to reset values and
-  ``reg_ack`` stays low. The core keeps running with the configuration it last
-  received. A request already captured by the core completes inside the core,
-  and its acknowledge is ignored.
+  ``reg_ack`` stays low. The register file sends nothing to the core after the
+  reset, so the core keeps running with the configuration it last received
+  until the next core access or configuration write, which carries the
+  register file's values (the reset values unless rewritten). A request that had already reached the
+  first stage of the core side's synchronizer when the reset fell is still
+  captured and carried out by the core, and its acknowledge is ignored. A
+  write acknowledged before the reset therefore reaches the core only if its
+  transfer had got that far.
 - both: everything returns to reset.
 
 A reset must be held low for at least four cycles of each running clock
