@@ -93,7 +93,7 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 30
 
-# Clock-domain crossings (specification, section Clocks and resets)
+# Clock-domain crossings (specification, section Clocks, resets and crossings)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.request"]
@@ -129,7 +129,7 @@ reason = "register-port reset asserts asynchronously and is released through the
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the far side of the handshake, through a two-stage reset_sync in that side's domain"
+reason = "each domain's synchronized reset reaches the other domain through a plain two-stage sync_2ff, synchronized on assertion and on release, as data that gates that side's half of the handshake, and clears nothing in that domain"
 
 # Registers that synthesis moves in the gain unit's reciprocal step: the netlist
 # holds three bits of shift_i as registers beside lead, and no seed[15], because
