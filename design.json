@@ -68,6 +68,7 @@
       "+test=fourarrivals",
       "+test=threearrivals",
       "+test=widesums",
+      "+test=slowforget",
       "+test=modchange",
       "+test=retrain",
       "+test=starve +seed=3",

@@ -37,16 +37,16 @@ R10          Standard-cell area and scan chain count too low        medium   are
 R11          ECO targets cannot go into the base limits             high     the ECO variant's own file and SDC             ECO sign-off run (not built yet)
 R12          Locked cell ceiling of 62,000 is twice the estimate    medium   not changed; the size is held by the lane      first synthesis count, reported against
                                                                               choice and reported against 31,000             31,000 in the README
-S1           One faded branch made every pass scale by 1, so the    high     the guard is per tap: entry (i, j) scales by   ``test=fade`` (held flags only on
-             good taps stopped forgetting                                     s_i s_j, and pi is formed from the same        branch 3's taps); model test
+S1           One faded branch made every pass scale by 1, so the    high     the guard is per tap: entry (i, j) scales by   ``test=fade`` (branch 3's taps held while
+             good taps stopped forgetting                                     s_i s_j, and pi is formed from the same        it is faded); model test
                                                                               scaled matrix
 S2           The abs(re) + abs(im) metric can drop the strongest    medium   profile holds (re^2 + im^2) >> 4               ``test=fourarrivals``
              of four arrivals
 S3           An asynchronously asserted reset could still pass      medium   held data never reset; gating by a copy of     ``test=resets``
              reset data or race the gating signal                             the other reset synchronized on both edges
-S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      ``test=workload`` (four reinitialisations
-             gain and reused the old pi                                       both reinitialised in the same pass            in 300 symbols, compared bit for bit);
-                                                                                                                             model test
+S4           Recovery from an indefinite P first applied the bad    medium   k forced to zero in that symbol; P and pi      ``test=widesums`` (21 reinitialisations in
+             gain and reused the old pi                                       both reinitialised in the same pass            100 symbols) and ``test=fullscale`` (3),
+                                                                                                                             compared bit for bit; model test
 S5           Rounding in the imaginary part of P's diagonal grows   medium   diagonal imaginary part written as 0; alpha    every bench run compares against the
              without limit                                                    uses the real part of u^H pi only              bit-true model
 ============ ====================================================== ======== ============================================== ==========================================
@@ -147,4 +147,52 @@ E5           An acceptance of every base target would reject the    medium   Acc
              report and not sign-off's clocks check                          (0.869 ns slow, 0.424 ns fast), and less clock
                                                                              power and insertion delay than r22; 150 ps
                                                                              stays a target with its best figure
+============ ====================================================== ======== ============================================== ==========================================
+
+RLS arithmetic after release 1.0
+--------------------------------
+
+Two faults of the RLS arithmetic, A1 and A2, were found after release 1.0 on
+channels and settings that the bench did not have. Their fix (run record r27)
+was reviewed before the RTL was changed, by one reviewer with no part in it,
+from the specification and the model, with model runs of the reviewer's own,
+which gave F1 to F8. The fixes of F2, F3, F7 and F8 went into the same change.
+
+============ ====================================================== ======== ============================================== ==========================================
+finding      failing case                                           severity fix                                            covered by
+============ ====================================================== ======== ============================================== ==========================================
+A1           On three arrivals a branch spread over 31 symbols      high     Matrix entries in their own coarse range, X /  ``test=threearrivals`` (its generator
+             (16-QAM, 30 dB, lambda 0.99) P lost its positive                2^10 below 16, held at 4.0; a diagonal load of fails above 1% wrong or on a
+             definiteness 90 to 115 passes after each                        2^-11 on every tap that is not held;           reinitialisation); model test on four
+             initialisation, and 276 to 629 of 1,100 decisions were          INIT_SCALE taken as at most 0x0FFF             noise seeds; 60 random channels (run
+             wrong against 0 to 6 for a floating-point RLS                                                                  record r27)
+A2           t = v - k c, formed in 34 bits, can wrap with legal    high     Bounds of every wide sum stated in the         ``test=widesums``; model test of the t
+             settings (lambda 0.5, INIT_SCALE 0x0FFF), since k c             specification; t in 39 bits (with F2); the     bound
+             alone reaches 2^33 at 20 fractional bits                        model raises on any sum beyond its width
+F1           The cases from the new model fail on the unchanged RTL high     The RTL follows the new arithmetic in the same every bench run, compared bit for bit
+             in every run (26 checks in one run)                             change, and the block is laid out again
+F2           With full-scale samples c reaches 104 in the first     medium   c has its own coarse range, X / 2^4 below      ``test=fullscale`` (no reinitialisation);
+             pass and is clamped at 64, so pi(1) is not P u(1) and           1024; t then needs 39 bits                     model test of c above 64
+             P is indefinite after pass 1 (fullscale: three
+             reinitialisations in 40 decisions)
+F3           The initialising pass and a guard pass wrote no held   medium   Both passes write the flags of the initial     ``test=widesums`` (no reinitialisation);
+             flags, so the next two passes forgot: at lambda 0.5 an          matrix (every used tap when S0 is 4.0 or       model tests of the flags and of lambda 0.5
+             initial 15.996 was scaled past the matrix range                 more), and the two passes after them scale
+             (widesums: 21 reinitialisations in 100 decisions)               with those flags
+F4           At lambda 0.997 and above P's smallest eigenvalue      medium   None in the arithmetic: the guard catches it,  ``test=slowforget``, which is also the
+             comes down to the coarse step, and the guard fires              every decision stays right, and a finer matrix bench's run through the guard
+             again (workload channel at 0.999: two                           step would shrink the INIT_SCALE range. The
+             reinitialisations in 300 decisions)                             specification states the behaviour
+F5           The load adds misadjustment, and might bias the taps   low      None needed: held taps take no load, so a      ``test=fade``; run record r27
+             or grow a faded tap's diagonal                                  faded diagonal stops at the held level; the
+                                                                             cost is stated in the specification
+F6           About half the feedforward taps are held on a healthy  low      Stated in the specification; S1's cover text   ``test=fade``
+             channel, so HELD no longer singles out a faded branch,          corrected
+             and S1's cover text is no longer true
+F7           The number-format table did not render (a row wider    low      Table widened, the coarse bit count named q,   the specification renders without warnings
+             than its column), the letter c named two things, and a          the figure credited to run record r27
+             figure was credited to the case generator
+F8           The floating-point reference did not clamp INIT_SCALE, low      Both references clamp; the interface says that model tests
+             and lambda 0.5 gives a LAMBDA_INV of 0x20000, which             lambda 0.5 takes 0x1FFFF
+             the 17-bit field cuts to 0
 ============ ====================================================== ======== ============================================== ==========================================

@@ -117,7 +117,8 @@ address name          access where  fields
                                     carries the new MOD. [9:8] read 0.
 0x02    LAMBDA        RW     local  [15:0] lambda, unsigned, value X / 2^16,
                                     0.5 or more
-0x03    LAMBDA_INV    RW     local  [16:0] lambda^-1, value X / 2^16
+0x03    LAMBDA_INV    RW     local  [16:0] lambda^-1, value X / 2^16. A lambda of
+                                    0.5 takes 0x1FFFF.
 0x04    LAMBDA_ISQRT  RW     local  [16:0] lambda^-1/2, value X / 2^16
 0x05    INIT_SCALE    RW     local  [14:0] delta^-1, value X / 2^8, below 16.0.
                                     A larger value acts as 0x0FFF.

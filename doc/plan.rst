@@ -112,23 +112,24 @@ regressor u              12      X / 2^11
 scaled regressor u''     14      X / 2^11
 tap w                    18      X / 2^13          range +-16
 filter output y, error e 16      X / 2^13          saturating, range +-4
-wide sums (a_sum, v, c, k) 34    X / 2^20          see the bounds below
-t = v - k c              35      X / 2^20
+sums a_sum, v, c and k    34      X / 2^20          bounds below
+t = v - k c              39      X / 2^20
 write-back sum           40      X / 2^24
-P entry                  16      matrix DFX        I and Q each
-pi, k, c                 16      DFX               I and Q each
+P entry                  16      DFX, q = 10       I and Q each
+pi, k                    16      DFX, q = 8        I and Q each
+c                        16      DFX, q = 4        I and Q each
 lambda                   16      X / 2^16          unsigned
 lambda^-1, lambda^-1/2   17      X / 2^16          unsigned, at least 1.0
 initial scale delta^-1   15      X / 2^8           unsigned, below 16.0
 ======================== ======= ================= =========================
 
 No wide sum can overflow under any legal setting. The largest magnitudes, at
-20 fractional bits, come from operands at the ends of their ranges: pi, k and c
-below 64, matrix parts below 16, u below 1 and u'' below 2. a_sum is 32
-products of u and pi, at most 2^31. v and c are 32 products with u'', at most
-2^30 and 2^32. k is pi / alpha with alpha at least 0.5, at most 2^27. The
-product k c has two real products of coarse parts, at most 2^33, so
-t = v - k c reaches 1.125 * 2^33 and takes 35 bits. The write-back sum is a
+20 fractional bits, come from operands at the ends of their ranges: pi and k
+below 64, c below 1024, matrix parts below 16, u below 1 and u'' below 2.
+a_sum is 32 products of u and pi, at most 2^31. v and the sum that gives c are
+32 products with u'', at most 2^30 and 2^32. k is pi / alpha with alpha at
+least 0.5, at most 2^27. The product k c has two real products of coarse
+parts, at most 2^37, so t = v - k c takes 39 bits. The write-back sum is a
 matrix part, two products of k and pi and the diagonal load, below 2^38 at 24
 fractional bits.
 
@@ -137,10 +138,10 @@ Dual fixed point (DFX)
 
 A DFX number is 16 bits: an exponent bit ``e`` (bit 15) and a 15-bit two's
 complement significand ``X`` (bits 14 to 0). Its value is ``X / 2^16`` when
-e = 0 (the fine range, below 0.25 in magnitude) and ``X / 2^c`` when e = 1 (the
-coarse range). pi, k and c use c = 8, so their coarse range reaches 64. Matrix
-entries use c = 10 (matrix DFX), so theirs reaches 16 in steps of 2^-10. This
-follows the dual fixed-point representation of *Dual Fixed-Point: An Efficient
+e = 0 (the fine range, below 0.25 in magnitude) and ``X / 2^q`` when e = 1 (the
+coarse range). pi and k use q = 8, so their coarse range reaches 64. c uses
+q = 4 and reaches 1024, and matrix entries use q = 10 and reach 16 in steps
+of 2^-10. This follows the dual fixed-point representation of *Dual Fixed-Point: An Efficient
 Alternative to Floating-Point Computation* (section 3). A complex DFX value
 stores I in bits 31 to 16 and Q in bits 15 to 0 of a 32-bit word, so each part
 has its own exponent.
@@ -148,7 +149,10 @@ has its own exponent.
 The matrix needs the finer coarse step because P's smallest eigenvalues lie in
 directions that mix taps whose diagonal entries are in the coarse range. There
 they are differences of coarse entries, and at a step of 2^-8 the rounding of
-one pass would be as large as an eigenvalue near 0.01.
+one pass would be as large as an eigenvalue near 0.01. c = pi^H u'' reaches
+about 100 in the first pass after an initialisation with full-scale samples,
+and a clamped c would leave pi(n+1) unequal to P(n) u(n+1), which makes P
+indefinite within a pass.
 
 Conversion from a wide integer W with F fractional bits (F >= 16) rounds
 once::
@@ -156,10 +160,10 @@ once::
     dfx(W, F):
         Xf = rnd(W, F - 16)
         if -16384 <= Xf <= 16383: return (e=0, X=Xf)
-        return (e=1, X=clamp(rnd(W, F - c), -16384, 16383))
+        return (e=1, X=clamp(rnd(W, F - q), -16384, 16383))
 
 The significand widens on the way into a product: a product with a DFX operand
-of exponent e has p(e) = 16 or c fractional bits from that operand, and each
+of exponent e has p(e) = 16 or q fractional bits from that operand, and each
 real product is aligned to the sum's format on its own before it is added.
 ``align(P, Fp, F)`` is ``P >> (Fp - F)`` when Fp > F and ``P << (F - Fp)``
 otherwise. Each real product is formed from the stored significands as they
@@ -248,9 +252,11 @@ A tap is *held* when the real part of its diagonal entry of P, as written
 back, is 4.0 or more (a quarter of the matrix coarse range, a coarse significand
 of 4096 or more). Its scale is s_i = 1 when held and
 ``LAMBDA_ISQRT`` (lambda^-1/2) otherwise. Pass n scales with the flags that
-pass n-2 wrote (passes before the first count as not held), so that the
-scaled regressor u''(n+1) can be formed during pass n-1. Entry (i, j) is scaled
-by f_ij::
+pass n-2 wrote, so that the scaled regressor u''(n+1) can be formed during
+pass n-1. The initialising pass and a pass that reinitialises P write the
+flags of the initial matrix (every used tap when S0 is 4.0 or more, none
+otherwise), and the two passes after it both scale with them. Entry (i, j) is
+scaled by f_ij::
 
     f_ij = LAMBDA_INV    when neither tap is held
            LAMBDA_ISQRT  when one is held
@@ -258,7 +264,11 @@ by f_ij::
 
 This is the congruence S P S with S = diag(s), so P stays positive definite,
 and the taps that are not held keep the programmed forgetting. A branch that
-fades out no longer freezes the forgetting of the other taps.
+fades out no longer freezes the forgetting of the other taps. A tap whose
+direction carries little signal is held too, on a healthy channel as well
+(six of the twelve feedforward taps on average on the workload case, run
+record r27), so HELD shows a faded
+branch only among other held taps.
 
 Each pass also loads the diagonal of every tap that is not held (by the same
 flags) with 2^-11 before rounding. The rounding of a pass can move P's
@@ -266,6 +276,13 @@ smallest eigenvalue by about a coarse step, and without the load that
 eigenvalue can drift below zero within about 100 passes on channels whose
 arrivals span 30 symbols. The load keeps it above the rounding, and a held tap
 takes none, so a dead tap's diagonal does not creep up to the end of the range.
+The load adds a little misadjustment and does not bias the taps.
+
+At lambda 0.997 and above the smallest eigenvalue, about (1 - lambda) / r_max
+for the largest eigenvalue r_max of the regressor's correlation, comes down to
+the coarse step itself, and the guard reinitialises P every 120 to 140 passes
+on the workload channel (case slowforget, lambda 0.999: two reinitialisations
+in 300 decisions, every decision right).
 
 Matrix pass
 ~~~~~~~~~~~
@@ -274,7 +291,7 @@ Pass n reads P(n-1) and writes P(n). With u''_j = rnd(u_j(n+1) * s_j, 16)
 (14 bits)::
 
     v_i     = sum over j of align(P_ij * u''_j, 11 + p, 20)       (P_ji = conj P_ij)
-    c       = dfx(sum_j align(conj(pi_j) * u''_j, 11 + p, 20), 20)
+    c       = dfx(sum_j align(conj(pi_j) * u''_j, 11 + p, 20), 20)    (q = 4)
     t_i     = v_i - align(k_i * c, p + p', 20)
     pi_i(n+1) = scale(dfx(t_i, 20), s_i)
     acc_ij  = align(P_ij, p, 24) - align(k_i * conj(pi_j), p + p', 24) + load_ij
@@ -292,14 +309,14 @@ initial matrix has the matrix DFX value S0 on the diagonal of every used tap
 (coarse significand 4 S0) and 0 elsewhere, where S0 is ``INIT_SCALE`` taken as
 at most 0x0FFF (15.996). The reinitialisation count is incremented.
 
-With these formats the guard is rare. On the workload case (16-QAM, three
-arrivals on each branch, 30 dB SNR, lambda 0.99) the bit-true model makes
-every decision right without a reinitialisation, and the error power after
-training is -38.0 dB against -38.2 dB for a floating-point RLS on the same
-samples. On the threearrivals case (three arrivals a branch spread over 31
-symbols, 1,100 tracking decisions) it makes 4 wrong decisions, as does the
-floating-point RLS, again without a reinitialisation. The case generator prints
-both figures.
+With these formats the guard is rare at lambda 0.99, and no case at that
+setting reinitialises P, fullscale and widesums included. On the workload
+case (16-QAM, three arrivals on each branch, 30 dB SNR) the bit-true model
+makes every decision right, and the error power after training is -38.0 dB
+against -38.2 dB for a floating-point RLS on the same samples. On the
+threearrivals case (three arrivals a branch spread over 31 symbols, 1,100
+tracking decisions) it makes 4 wrong decisions, as does the floating-point
+RLS (run record r27).
 
 Before symbol 0 an initialising pass does the same: w = 0, P = initial matrix,
 pi(0) = dfx(S0 * u(0), 19), and no counts change.

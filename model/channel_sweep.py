@@ -26,7 +26,8 @@ def float_wrong(samples, training, config, symbols, decisions):
     """Wrong decisions of float_rls's recursion on the bit-true model's pick."""
     mask = np.array(dm.tap_mask(training.used))
     lam = config.lam / dm.ONE
-    inverse = np.diag(np.where(mask, config.init_scale / 256.0, 0.0)).astype(complex)
+    init_scale = min(config.init_scale, dm.INIT_SCALE_MAX) / 256.0
+    inverse = np.diag(np.where(mask, init_scale, 0.0)).astype(complex)
     weights = np.zeros(dm.TAPS, dtype=complex)
     training_symbols = channel.training_symbols()
     history = []

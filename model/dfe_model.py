@@ -11,10 +11,11 @@ TAPS = 16
 QPSK = 0
 QAM16 = 1
 
-# Fractional bits of a DFX part by its exponent: pi, k and c use COARSE in the
-# coarse range, matrix entries MATRIX_COARSE
+# Fractional bits of a DFX part by its exponent: pi and k use COARSE in the
+# coarse range, c C_COARSE and matrix entries MATRIX_COARSE
 FINE = 16
 COARSE = 8
+C_COARSE = 4
 MATRIX_COARSE = 10
 
 # Diagonal load of a tap that is not held, at 24 fractional bits (2^-11)
@@ -84,7 +85,7 @@ class Config:
 def config_for_lambda(lam, **settings):
     """Consistent LAMBDA, LAMBDA_INV and LAMBDA_ISQRT fields for a real lambda."""
     return Config(lam=round(lam * ONE),
-                  lam_inv=round(ONE / lam),
+                  lam_inv=min(round(ONE / lam), 0x1FFFF),
                   lam_isqrt=round(ONE / lam ** 0.5),
                   **settings)
 
@@ -296,12 +297,17 @@ class SymbolLoop:
         scale = min(init_scale, INIT_SCALE_MAX)
         self.pi = [(dfx(scale * u_i, 19), dfx(scale * u_q, 19)) for u_i, u_q in u]
 
+    def initial_flags(self, init_scale):
+        """Held flags of the initial matrix: every used tap when its diagonal is 4.0 or more."""
+        if min(init_scale, INIT_SCALE_MAX) < 4 << 8:
+            return 0
+        return sum(1 << i for i in range(TAPS) if self.used[i])
+
     def initialise(self, u0, config):
         self.weights = [(0, 0)] * TAPS
         self.initial_matrix(config.init_scale)
         self.initial_pi(u0, config.init_scale)
-        self.held_before = self.held_last
-        self.held_last = 0
+        self.held_before = self.held_last = self.initial_flags(config.init_scale)
 
     def filter(self, u):
         acc_i = 0
@@ -380,7 +386,7 @@ class SymbolLoop:
         for ((pi_i, p_i), (pi_q, p_q)), (u_i, u_q) in zip(self.pi, scaled):
             c_re += align(pi_i * u_i, 11 + p_i, 20) + align(pi_q * u_q, 11 + p_q, 20)
             c_im += align(pi_i * u_q, 11 + p_i, 20) - align(pi_q * u_i, 11 + p_q, 20)
-        (c_i, g_i), (c_q, g_q) = dfx(fits(c_re, 34), 20), dfx(fits(c_im, 34), 20)
+        (c_i, g_i), (c_q, g_q) = dfx(fits(c_re, 34), 20, C_COARSE), dfx(fits(c_im, 34), 20, C_COARSE)
 
         # next pi
         next_pi = []
@@ -388,8 +394,8 @@ class SymbolLoop:
             (k_i, p_i), (k_q, p_q) = self.gain[i]
             t_re = v[i][0] - align(k_i * c_i, p_i + g_i, 20) + align(k_q * c_q, p_q + g_q, 20)
             t_im = v[i][1] - align(k_i * c_q, p_i + g_q, 20) - align(k_q * c_i, p_q + g_i, 20)
-            next_pi.append((dfx_scale(dfx(fits(t_re, 35), 20), tap_scale[i]),
-                            dfx_scale(dfx(fits(t_im, 35), 20), tap_scale[i])))
+            next_pi.append((dfx_scale(dfx(fits(t_re, 39), 20), tap_scale[i]),
+                            dfx_scale(dfx(fits(t_im, 39), 20), tap_scale[i])))
 
         # P update and held flags
         held = 0
@@ -424,8 +430,7 @@ class SymbolLoop:
     def reinitialise(self, u_next, config):
         self.initial_matrix(config.init_scale)
         self.initial_pi(u_next, config.init_scale)
-        self.held_before = self.held_last
-        self.held_last = 0
+        self.held_before = self.held_last = self.initial_flags(config.init_scale)
         self.reinits += 1
 
     def run_pass(self, u, u_next, error, config):

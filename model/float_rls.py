@@ -2,6 +2,7 @@
 
 import numpy as np
 
+import dfe_model as dm
 from dfe_model import ARRIVALS, BRANCHES, ONE, QPSK, TAPS, TRAINING_LENGTH, tap_mask
 from channel import training_symbols
 
@@ -25,7 +26,8 @@ def run_float(samples, delays, used, config, decisions, modulations=None):
     """
     mask = np.array(tap_mask(used))
     lam = config.lam / ONE
-    inverse_correlation = np.diag(np.where(mask, config.init_scale / 256.0, 0.0)).astype(complex)
+    init_scale = min(config.init_scale, dm.INIT_SCALE_MAX) / 256.0
+    inverse_correlation = np.diag(np.where(mask, init_scale, 0.0)).astype(complex)
     weights = np.zeros(TAPS, dtype=complex)
     training = training_symbols()
     history = []

@@ -337,6 +337,21 @@ def threearrivals(writer):
                 note="16-QAM, three arrivals a branch spread over 31 symbols, 1,100 decisions")
 
 
+def slowforget(writer):
+    decisions = 300
+    config = dm.config_for_lambda(0.999, mod=dm.QAM16)
+    symbols, _, samples = track(config, workload_channel(), decisions, seed=1)
+    training = dm.run_training(samples, config, decisions)
+    wrong = symbol_errors(training, symbols, decisions)
+    print(f"slowforget: symbol errors {wrong}, guard events {len(training.guard_symbols)} "
+          f"at {training.guard_symbols}")
+
+    # The bench's only run through the guard and the reinitialisation
+    assert training.guard_symbols and wrong == 0
+    writer.case("slowforget", config, samples, training.decisions[:decisions],
+                register_checks(training),
+                note="workload channel at lambda 0.999, where the guard reinitialises P")
+
 def widesums(writer):
     decisions = 100
     config = dm.Config(mod=dm.QAM16, lam=0x8000, lam_inv=0x1FFFF, lam_isqrt=0x16A0A,
@@ -397,6 +412,7 @@ GENERATORS = {
     "sparse": sparse,
     "threearrivals": threearrivals,
     "widesums": widesums,
+    "slowforget": slowforget,
 }
 
 

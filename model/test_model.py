@@ -292,13 +292,39 @@ def test_diagonal_load_only_where_not_held():
     assert loop.matrix[0][1][0] == (1000, dm.FINE)
 
 
-def test_t_needs_35_bits():
+def test_t_needs_39_bits():
     # v at its bound (32 products of a full-scale matrix part and u'') and k c at
-    # its bound (two products of coarse parts at -64) in the same direction
+    # its bound (two products of coarse parts at -64 and -1024) in the same direction
     v = 32 * dm.align(16384 * 4096, 11 + dm.MATRIX_COARSE, 20)
-    kc = 2 * dm.align(16384 * 16384, 2 * dm.COARSE, 20)
-    assert v + kc >= 1 << 33
-    assert dm.fits(v + kc, 35) == v + kc
+    kc = 2 * dm.align(16384 * 16384, dm.COARSE + dm.C_COARSE, 20)
+    assert v + kc >= 1 << 37
+    assert dm.fits(v + kc, 39) == v + kc
+
+
+def test_initial_matrix_sets_held_flags():
+    used = [True] * dm.TAPS
+    used[4] = False
+    loop = dm.SymbolLoop(used)
+    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x0400))
+    assert loop.held_last == loop.held_before == 0xFFFF & ~(1 << 4)
+    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x03FF))
+    assert loop.held_last == loop.held_before == 0
+
+
+def test_large_initial_scale_at_half_lambda_keeps_the_matrix():
+    # held from the start, the initial diagonal is not scaled towards the end of the range
+    config = dm.Config(lam=0x8000, lam_inv=0x1FFFF, lam_isqrt=0x16A0A, init_scale=0x0FFF)
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    u = [(1000, -300)] * dm.TAPS
+    loop.initialise(u, config)
+    for _ in range(3):
+        loop.run_pass(u, u, (0, 0), config)
+    assert loop.reinits == 0
+    assert all(loop.matrix[i][i][0][0] < 16383 for i in range(dm.TAPS))
+
+
+def test_c_keeps_its_value_above_64():
+    assert dm.dfx(100 << 20, 20, dm.C_COARSE) == (1600, dm.C_COARSE)
 
 
 def three_arrival_channel():

@@ -1,5 +1,5 @@
 r27: the RLS arithmetic on channels with spread arrivals, and the wide sums
-=========================================================================
+===========================================================================
 
 Up to r26 the matrix held its coarse entries in steps of 2^-8 (below 64), a
 tap was held at a diagonal of 16.0, and t = v - k c was formed in 34 bits.
@@ -78,13 +78,36 @@ workload      -37.1 dB, 4 reinitialisations in 300          -38.0 dB, none (floa
 fade          -35.4 dB, 20 reinitialisations in 2,200       -36.0 dB, none (float RLS -36.4 dB)
 modchange     -37.0 dB, 1 reinitialisation                  -37.8 dB, none (float RLS -37.9 dB)
 rot0 to rot3  1 reinitialisation in three of them           none
-fullscale     4 reinitialisations in 40                     3
+fullscale     4 reinitialisations in 40                     none
 threearrivals (new)                                        4 wrong of 1,100, none (float RLS 4 wrong)
-widesums      (new)                                        21 reinitialisations in 100, no wide sum
-                                                           beyond its width
+widesums      (new)                                        none, no wide sum beyond its width
+slowforget    (new)                                        2 reinitialisations in 300 (lambda 0.999)
 ============= ============================================ ============================================
 
 The decisions of every other case are right before and after.
+
+Review and the changes that came from it
+----------------------------------------
+
+The fix above was reviewed before the RTL was changed (the specification's
+design review, F1 to F8). Two findings changed the arithmetic again:
+
+- F2: with full-scale samples c = pi^H u'' reached 104 in the first pass after
+  an initialisation and was clamped at 64, so pi(1) was not P(0) u(1) and P
+  was indefinite after one pass. c now has its own coarse range, X / 2^4
+  (below 1024). fullscale went from 3 reinitialisations to none.
+- F3: the initialising pass and a guard pass wrote no held flags, so the two
+  passes after them scaled every tap by lambda^-1. At lambda 0.5 an initial
+  15.996 went past the matrix range at once (widesums: 21 reinitialisations in
+  100 decisions). Both now write the flags of the initial matrix, and the two
+  passes after them scale with those flags. widesums went to none.
+
+The review also found that the guard fires again at lambda 0.997 and above
+(F4). On the workload channel at lambda 0.999 the model reinitialises P twice
+in 300 decisions with every decision right; that is the new case slowforget,
+which is now the bench's only run through the guard. On the workload case at
+lambda 0.99, six of the twelve feedforward taps are held on average (301
+passes, seed 1), and tap 0 in 55% of them (F6).
 
 The wide sums
 -------------
@@ -93,10 +116,10 @@ With LAMBDA 0.5 and INIT_SCALE 0x0FFF, pi, k and c can reach the ends of
 their range (64), and k c alone then reaches 2^33 at 20 fractional bits, so
 t = v - k c (34 bits) could wrap. The specification claimed that no wide sum
 could overflow. The bounds are now derived in its section Number formats:
-v is below 2^30 (matrix parts below 16), k c at most 2^33, so t takes 35
-bits. a_sum, v, c and k stay within 34 bits and the write-back sum within 40.
-The model's ``fits`` raises where it used to wrap, and ``test_t_needs_35_bits``
-forms the bound. The stream of the request (uniform samples, LAMBDA 0.5,
+v is below 2^30 (matrix parts below 16) and, with c below 1024, k c at most
+2^37, so t takes 39 bits. a_sum, v, c and k stay within 34 bits and the
+write-back sum within 40. The model's ``fits`` raises where it used to wrap,
+and ``test_t_needs_39_bits`` forms the bound. The stream of the request (uniform samples, LAMBDA 0.5,
 LAMBDA_INV 0x1FFFF, LAMBDA_ISQRT 0x16A0A, INIT_SCALE 0x0FFF, THRESHOLD 0,
 16-QAM, 100 decisions) gave no wrap in 48 draws of the previous model here, so
 the wrap itself was not reproduced; the bound shows it can occur. The new
@@ -110,3 +133,7 @@ Checks seen to fail on the previous arithmetic
   reinitialisation) stops the previous model with an AssertionError.
 - ``test_three_arrival_channel_stays_equalized`` fails for all four seeds on
   the previous model.
+- ``test_initial_matrix_sets_held_flags`` and
+  ``test_large_initial_scale_at_half_lambda_keeps_the_matrix`` fail on the
+  model without the flags of F3, which also gives widesums 23
+  reinitialisations.

@@ -1378,6 +1378,7 @@ module haarlem_dfe_tb;
       "fourarrivals": run_case(case_name_or("fourarrivals"));
       "threearrivals": run_case(case_name_or("threearrivals"));
       "widesums":     run_case(case_name_or("widesums"));
+      "slowforget":   run_case(case_name_or("slowforget"));
       "modchange":    run_case(case_name_or("modchange"), 1'b1);
       "retrain":      run_case(case_name_or("retrain"), 1'b1);
       "starve":       test_starve();
