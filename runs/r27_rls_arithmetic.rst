@@ -76,7 +76,7 @@ case          before                                       after
 ============= ============================================ ============================================
 workload      -37.1 dB, 4 reinitialisations in 300          -38.0 dB, none (float RLS -38.2 dB)
 fade          -35.4 dB, 20 reinitialisations in 2,200       -36.0 dB, none (float RLS -36.4 dB)
-modchange     -37.0 dB, 1 reinitialisation                  -37.8 dB, none (float RLS -37.9 dB)
+modchange     -37.0 dB, 1 reinitialisation                  -37.7 dB, none (float RLS -37.9 dB)
 rot0 to rot3  1 reinitialisation in three of them           none
 fullscale     4 reinitialisations in 40                     none
 threearrivals (new)                                        4 wrong of 1,100, none (float RLS 4 wrong)
