@@ -295,7 +295,7 @@ module haarlem_dfe #(
     logic [15:0]  lambda;
     logic [16:0]  lambda_inv;
     logic [16:0]  lambda_isqrt;
-    logic [14:0]  init_scale;
+    logic [11:0]  init_scale;
     logic [15:0]  used;
     logic         u_load;
     logic [383:0] u_data;

@@ -32,8 +32,9 @@ package haarlem_dfe_pkg;
         return value;
     endfunction
 
-    // DFX word from both roundings of one value, fine = rnd(W, F-16) and coarse = rnd(W, F-8).
-    // Callers on a critical path fold the rounding constant into their own sum and use this.
+    // DFX word from both roundings of one value, fine = rnd(W, F-16) and coarse = rnd(W, F-8)
+    // (F-10 for a matrix entry). Callers on a critical path fold the rounding constant into
+    // their own sum and use this.
     function automatic logic [15:0] dfx_pick(input logic signed [WIDE-1:0] fine,
                                              input logic signed [WIDE-1:0] coarse);
         logic signed [WIDE-1:0] clamped;
@@ -47,6 +48,12 @@ package haarlem_dfe_pkg;
     // dfx(W, F) for F >= 16
     function automatic logic [15:0] to_dfx(input logic signed [WIDE-1:0] wide, input int frac);
         return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 8));
+    endfunction
+
+    // dfx(W, F) of a matrix entry
+    function automatic logic [15:0] to_matrix_dfx(input logic signed [WIDE-1:0] wide,
+                                                  input int frac);
+        return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 10));
     endfunction
 
     // Matrix partition over the lanes, entries in row-major order of the upper triangle

@@ -14,7 +14,7 @@ module rls_gain
     // sequencer
     input  logic [15:0]               cfg_lambda,
     input  logic [16:0]               cfg_lambda_isqrt,
-    input  logic [14:0]               cfg_init_scale,
+    input  logic [11:0]               cfg_init_scale,
     input  logic [15:0]               used,
     input  logic                      u_load,
     input  logic [383:0]              u_data,
@@ -577,10 +577,10 @@ module rls_gain
     logic signed [33:0] v_late_im;
     logic signed [33:0] c_term_re;
     logic signed [33:0] c_term_im;
-    logic signed [33:0] kc_re;
-    logic signed [33:0] kc_im;
-    logic signed [33:0] t_re;
-    logic signed [33:0] t_im;
+    logic signed [34:0] kc_re;
+    logic signed [34:0] kc_im;
+    logic signed [34:0] t_re;
+    logic signed [34:0] t_im;
     logic               pi_push;
     logic [5:0]         shift_i;
     logic [5:0]         shift_q;

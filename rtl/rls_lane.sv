@@ -31,7 +31,7 @@ module rls_lane
     input  logic [15:0]  used,
     input  logic [16:0]  cfg_lambda_inv,
     input  logic [16:0]  cfg_lambda_isqrt,
-    input  logic [14:0]  cfg_init_scale,
+    input  logic [11:0]  cfg_init_scale,
 
     // matrix RAM
     output logic         mat_read_enable,
@@ -275,7 +275,7 @@ module rls_lane
                                                         input logic coarse);
         logic signed [33:0] wide;
         wide = 34'(product);
-        return coarse ? (wide <<< 1) : (wide >>> 7);
+        return coarse ? (wide >>> 1) : (wide >>> 7);
     endfunction
 
     assign term_ii = vector_align(product_ii, a_coarse_i);
@@ -403,22 +403,27 @@ module rls_lane
     function automatic logic signed [39:0] entry_align(input logic [15:0] part);
         logic signed [39:0] wide;
         wide = 40'($signed(part[14:0]));
-        return part[15] ? (wide <<< 16) : (wide <<< 8);
+        return part[15] ? (wide <<< 14) : (wide <<< 8);
     endfunction
 
     shift_t             shift_ii;
     shift_t             shift_qq;
     shift_t             shift_iq;
     shift_t             shift_qi;
+    logic signed [39:0] diagonal_load;
     logic signed [39:0] entry_re;
     logic signed [39:0] entry_im;
+
+    // The diagonal load (2^13) of a tap that is not held is added to the entry here, a stage
+    // ahead, so that it adds no logic to the update cycle.
+    assign diagonal_load = (stage[4].diag && (stage[4].held_count == 2'd0)) ? 40'sd8192 : 40'sd0;
 
     always_ff @(posedge lane_clk) begin
         shift_ii <= update_shift(exponents4[3], exponents4[1]);
         shift_qq <= update_shift(exponents4[2], exponents4[0]);
         shift_iq <= update_shift(exponents4[3], exponents4[0]);
         shift_qi <= update_shift(exponents4[2], exponents4[1]);
-        entry_re <= entry_align(entry4[31:16]);
+        entry_re <= entry_align(entry4[31:16]) + diagonal_load;
         entry_im <= entry_align(entry4[15:0]);
     end
 
@@ -440,7 +445,7 @@ module rls_lane
 
     // P - k_i conj(pi_j) in carry-save form, so that each DFX range needs one carry
     // propagate adder. The subtrahends enter inverted and their +1 corrections join
-    // the rounding constants (128 fine, 32768 coarse).
+    // the rounding constants (128 fine, 8192 coarse).
     typedef struct packed {
         logic [39:0] sum;
         logic [39:0] carry;
@@ -461,12 +466,12 @@ module rls_lane
         logic fine_fits;
         logic coarse_fits;
         fine_fits = (fine[39:22] == '0) || (fine[39:22] == '1);
-        coarse_fits = (coarse[39:30] == '0) || (coarse[39:30] == '1);
+        coarse_fits = (coarse[39:28] == '0) || (coarse[39:28] == '1);
         if (fine_fits) begin
             return {1'b0, fine[22:8]};
         end
         if (coarse_fits) begin
-            return {1'b1, coarse[30:16]};
+            return {1'b1, coarse[28:14]};
         end
         return coarse[39] ? 16'hC000 : 16'hBFFF;
     endfunction
@@ -482,8 +487,8 @@ module rls_lane
     assign update_im = carry_save(entry_im, ~update_qi, update_iq);
     assign fine_re_cs = carry_save(update_re.sum, update_re.carry, 40'd130);
     assign fine_im_cs = carry_save(update_im.sum, update_im.carry, 40'd129);
-    assign coarse_re_cs = carry_save(update_re.sum, update_re.carry, 40'd32770);
-    assign coarse_im_cs = carry_save(update_im.sum, update_im.carry, 40'd32769);
+    assign coarse_re_cs = carry_save(update_re.sum, update_re.carry, 40'd8194);
+    assign coarse_im_cs = carry_save(update_im.sum, update_im.carry, 40'd8193);
 
     assign fine_re = fine_re_cs.sum + fine_re_cs.carry;
     assign fine_im = fine_im_cs.sum + fine_im_cs.carry;
@@ -536,9 +541,9 @@ module rls_lane
         logic signed [WIDE-1:0] wide;
         wide = WIDE'(product);
         if (coarse) begin
-            wide = wide <<< 8;
+            wide = wide <<< 6;
         end
-        return to_dfx(wide, 32);
+        return to_matrix_dfx(wide, 32);
     endfunction
 
     // Write-back
@@ -559,7 +564,7 @@ module rls_lane
         if (stage[8].zero) begin
             write_word = 32'd0;
         end else if (reinit) begin
-            write_word = stage[8].diag ? {1'b1, cfg_init_scale, 16'd0} : 32'd0;
+            write_word = stage[8].diag ? {2'b10, cfg_init_scale, 2'b00, 16'd0} : 32'd0;
         end else if (stage[8].diag) begin
             write_word = {final_re, 16'd0};
         end else begin
@@ -605,7 +610,7 @@ module rls_lane
             if (write_slot && stage[8].last) begin
                 pass_done <= 1'b1;
             end
-            // diagonal written as 16.0 or more
+            // diagonal written as 4.0 or more
             if (write_slot && stage[8].diag && !reinit && write_word[31]
                 && !write_word[30] && (write_word[29:28] != 2'b00)) begin
                 held_flags[write_row] <= 1'b1;

@@ -23,7 +23,7 @@ module symbol_sequencer (
     output logic [15:0]  lambda,
     output logic [16:0]  lambda_inv,
     output logic [16:0]  lambda_isqrt,
-    output logic [14:0]  init_scale,
+    output logic [11:0]  init_scale,
     output logic [31:0]  threshold,
 
     // Status
@@ -413,7 +413,7 @@ module symbol_sequencer (
             lambda <= 16'hfd71;
             lambda_inv <= 17'h10296;
             lambda_isqrt <= 17'h1014a;
-            init_scale <= 15'h0800;
+            init_scale <= 12'h800;
             threshold <= 32'h0028_0000;
         end else if ((cfg_update || cfg_pending) && (state != LOOP || pass_begin)) begin
             cfg_pending <= 1'b0;
@@ -421,7 +421,9 @@ module symbol_sequencer (
             lambda <= cfg_lambda;
             lambda_inv <= cfg_lambda_inv;
             lambda_isqrt <= cfg_lambda_isqrt;
-            init_scale <= cfg_init_scale;
+            // Clamp the initial scale to 0x0FFF (15.996), the largest that the coarse
+            // matrix range holds.
+            init_scale <= (cfg_init_scale > 15'h0FFF) ? 12'hFFF : cfg_init_scale[11:0];
             threshold <= cfg_threshold;
         end else if (cfg_update) begin
             cfg_pending <= 1'b1;

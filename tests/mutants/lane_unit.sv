@@ -21,7 +21,7 @@
     input  logic [15:0]  used, \
     input  logic [16:0]  cfg_lambda_inv, \
     input  logic [16:0]  cfg_lambda_isqrt, \
-    input  logic [14:0]  cfg_init_scale
+    input  logic [11:0]  cfg_init_scale
 
 `define LANE_UNIT_RAM \
     logic        mat_read_enable; \
