@@ -770,6 +770,8 @@ module haarlem_dfe_tb;
     string       first_case;
     string       second_case;
     logic [31:0] seen;
+    logic [31:0] status;
+    longint      track_cycle;
     logic [31:0] data;
     logic [31:0] written[RW_COUNT];
     logic [31:0] patterns[6];
@@ -899,7 +901,19 @@ module haarlem_dfe_tb;
       observed_value.push_back(seen);
         if (i % 8 == 7) begin
         expect_register(ADDR_ID, ID_VALUE, "ID while a training runs");
-        expect_status(STATE_TRAINING, "STATUS while a training runs");
+        read_register(ADDR_STATUS, status);
+        // STATUS turns to track once the last training symbol is sliced, one pass before
+        // the first decision, so a read in that gap may see it. The first decision must
+        // then follow within one symbol budget.
+        if (status == STATE_TRACK) begin
+          track_cycle = core_cycle;
+          while (switch_armed && core_cycle - track_cycle < 212)
+            @(negedge clk_core);
+          if (switch_armed)
+            fail("STATUS while a training runs reads 2 more than 212 cycles before the first decision");
+        end else if (status != STATE_TRAINING) begin
+          fail($sformatf("STATUS while a training runs reads %0d, expected 1", status));
+        end
       end
     end
     wait_accepted(1);
