@@ -841,6 +841,19 @@ module haarlem_dfe_tb;
     foreach (RW_ADDRESS[r])
       write_register(RW_ADDRESS[r], RW_RESET[r]);
 
+    // Core reads on a quiet port: with no transfer under way a core access is
+    // acknowledged in cycle 5 at the latest, one more in master.latency's count
+    failed_before = total_failures();
+    for (int gap = 20; gap < 28; gap++) begin
+      repeat (gap) @(posedge clk_reg);
+      read_register(ADDR_STATUS, seen);
+      if (master.latency > 6)
+        fail($sformatf("STATUS read after %0d quiet cycles acknowledged in cycle %0d, expected 5 at most",
+                       gap, master.latency - 1));
+    end
+    if (total_failures() == failed_before)
+      pass("core reads on a quiet port acknowledged within 5 cycles");
+
     // START and STOP
     failed_before = total_failures();
     if (!load_case(first_case, 1'b0))
