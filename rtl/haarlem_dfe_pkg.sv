@@ -33,8 +33,8 @@ package haarlem_dfe_pkg;
     endfunction
 
     // DFX word from both roundings of one value, fine = rnd(W, F-16) and coarse = rnd(W, F-8)
-    // (F-10 for a matrix entry). Callers on a critical path fold the rounding constant into
-    // their own sum and use this.
+    // (F-10 for a matrix entry, F-4 for c). Callers on a critical path fold the rounding
+    // constant into their own sum and use this.
     function automatic logic [15:0] dfx_pick(input logic signed [WIDE-1:0] fine,
                                              input logic signed [WIDE-1:0] coarse);
         logic signed [WIDE-1:0] clamped;
@@ -54,6 +54,12 @@ package haarlem_dfe_pkg;
     function automatic logic [15:0] to_matrix_dfx(input logic signed [WIDE-1:0] wide,
                                                   input int frac);
         return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 10));
+    endfunction
+
+    // dfx(W, F) of c = pi^H u''
+    function automatic logic [15:0] to_correlation_dfx(input logic signed [WIDE-1:0] wide,
+                                                       input int frac);
+        return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 4));
     endfunction
 
     // Matrix partition over the lanes, entries in row-major order of the upper triangle

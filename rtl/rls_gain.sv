@@ -96,12 +96,16 @@ module rls_gain
     logic        pass_finished;
     logic [15:0] held_before;
     logic [15:0] lane_held;
+    logic [15:0] initial_held;
     logic signed [33:0] a_sum;
     logic signed [33:0] a_sum_next;
 
     assign all_v_done = pass_running && (&lane_v_done);
     assign all_pass_done = pass_running && (&lane_pass_done);
     assign pass_finished = (state == G_FINISH) && all_pass_done;
+
+    // flags of the initial matrix, every used tap at a diagonal of 4.0 or more
+    assign initial_held = (cfg_init_scale[11:10] != 2'b00) ? used : 16'd0;
 
     always_comb begin
         lane_held = 16'd0;
@@ -269,8 +273,8 @@ module rls_gain
                     if (pass_finished) begin
                         pass_running <= 1'b0;
                         init_pending <= 1'b0;
-                        held_before <= held;
-                        held <= reinit_running ? 16'd0 : lane_held;
+                        held_before <= reinit_running ? initial_held : held;
+                        held <= reinit_running ? initial_held : lane_held;
                         state <= G_IDLE;
                     end
                 end
@@ -553,15 +557,17 @@ module rls_gain
         return 34'(shifted);
     endfunction
 
-    function automatic logic signed [33:0] align_reduce(input logic signed [35:0] value,
+    // k c at 20 fractional bits, with k coarse at 8 and c coarse at 4
+    function automatic logic signed [38:0] align_reduce(input logic signed [35:0] value,
                                                         input logic coarse_a,
                                                         input logic coarse_b);
-        logic signed [39:0] wide;
-        wide = 40'(value);
+        logic signed [38:0] wide;
+        wide = 39'(value);
         case ({coarse_a, coarse_b})
-            2'b00: return 34'(wide >>> 12);
-            2'b11: return 34'(wide <<< 4);
-            default: return 34'(wide >>> 4);
+            2'b00: return wide >>> 12;
+            2'b01: return wide;
+            2'b10: return wide >>> 4;
+            default: return wide <<< 8;
         endcase
     endfunction
 
@@ -577,10 +583,10 @@ module rls_gain
     logic signed [33:0] v_late_im;
     logic signed [33:0] c_term_re;
     logic signed [33:0] c_term_im;
-    logic signed [34:0] kc_re;
-    logic signed [34:0] kc_im;
-    logic signed [34:0] t_re;
-    logic signed [34:0] t_im;
+    logic signed [38:0] kc_re;
+    logic signed [38:0] kc_im;
+    logic signed [38:0] t_re;
+    logic signed [38:0] t_im;
     logic               pi_push;
     logic [5:0]         shift_i;
     logic [5:0]         shift_q;
@@ -622,7 +628,8 @@ module rls_gain
             c_sum_im <= c_sum_im + c_term_im;
         end
         if ((state == G_CORRELATION) && (count == 5'd20)) begin
-            c_word <= {to_dfx(WIDE'(c_sum_re), 20), to_dfx(WIDE'(c_sum_im), 20)};
+            c_word <= {to_correlation_dfx(WIDE'(c_sum_re), 20),
+                       to_correlation_dfx(WIDE'(c_sum_im), 20)};
         end
 
         // t = v - k c
@@ -773,7 +780,13 @@ module rls_gain
             if (u_start) begin
                 u_busy <= 1'b1;
                 u_count <= 6'd0;
-                u_flags <= pass_running ? held : held_before;
+                // u'' formed in a pass serves the next pass, which scales with the
+                // initial matrix's flags after a reinitialising pass.
+                if (pass_running) begin
+                    u_flags <= reinit_running ? initial_held : held;
+                end else begin
+                    u_flags <= held_before;
+                end
             end else if (u_busy) begin
                 if (!u_count[5]) begin
                     u_count <= u_count + 6'd1;
