@@ -66,9 +66,7 @@
       "+test=fade",
       "+test=fullscale",
       "+test=fourarrivals",
-      "+test=threearrivals",
-      "+test=widesums",
-      "+test=slowforget",
+      "+test=arithmetic",
       "+test=modchange",
       "+test=retrain",
       "+test=starve +seed=3",

@@ -129,7 +129,8 @@ address name          access where  fields
                                     is sliced.
 0x09    SYMBOLS       R      core   [31:0] decisions queued since the last start
 0x0A    REINITS       R      core   [31:0] matrix reinitialisations since the start
-0x0B    HELD          R      core   [15:0] held taps, as written by the last pass
+0x0B    HELD          R      core   [15:0] held taps, as written by the last pass.
+                                    0 from a START until the initialising pass.
 0x0C    PROF_DATA     R      core   [31:0] profile word at PROF_ADDR
 0x10-13 DELAYS[b]     R      core   [5:0] d_b0, [7] used; [13:8] d_b1, [15] used;
                                     [21:16] d_b2, [23] used. An unused arrival

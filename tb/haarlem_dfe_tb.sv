@@ -634,6 +634,25 @@ module haarlem_dfe_tb;
     report_throughput();
   endtask
 
+  // Cases that stress the RLS arithmetic, one after another, each started from the
+  // stalled loop of the one before
+  task automatic test_arithmetic();
+    string names[3] = '{"threearrivals", "widesums", "slowforget"};
+
+    foreach (names[i]) begin
+      if (i == 0) begin
+        run_case(names[i]);
+      end else begin
+        begin_case(names[i], 1'b1);
+        wait_accepted(1);
+        if (leftovers != 2)
+          fail($sformatf("%s: %0d decisions of the earlier training came out after START, expected the 2 held",
+                         names[i], leftovers));
+        end_case();
+      end
+    end
+  endtask
+
   task automatic test_rotations();
     for (int r = 0; r < 4; r++) begin
       if (r == 0) begin
@@ -907,6 +926,7 @@ module haarlem_dfe_tb;
     send_start();
     feed_samples();
     expect_training(1'b1, case_decisions.size());
+    expect_register(ADDR_HELD, 32'h0, "HELD after START, before the initialising pass");
     wait_samples(126);
     for (int i = 0; i < 400 && (switch_armed || expected_next == 0); i++) begin
       read_profile(addresses[i % addresses.size()], seen);
@@ -1403,9 +1423,7 @@ module haarlem_dfe_tb;
       "fade":         run_case(case_name_or("fade"));
       "fullscale":    run_case(case_name_or("fullscale"));
       "fourarrivals": run_case(case_name_or("fourarrivals"));
-      "threearrivals": run_case(case_name_or("threearrivals"));
-      "widesums":     run_case(case_name_or("widesums"));
-      "slowforget":   run_case(case_name_or("slowforget"));
+      "arithmetic":   test_arithmetic();
       "modchange":    run_case(case_name_or("modchange"), 1'b1);
       "retrain":      run_case(case_name_or("retrain"), 1'b1);
       "starve":       test_starve();
