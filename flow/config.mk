@@ -53,7 +53,12 @@ DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 \
                   sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
 # Floorplan
+# The outline is frozen with the release's: an L core of 2,776.80 x 1,735.02 um
+# (die 2,797.0 x 1,757.7 um), which the die-area target counts. Empty values
+# size the core from the netlist at CORE_UTILIZATION.
 CORE_UTILIZATION = 0.53
+CORE_WIDTH       = 2776.80
+CORE_HEIGHT      = 1735.02
 ASPECT_RATIO     = 1.6
 NOTCH_WIDTH      = 0.35
 NOTCH_HEIGHT     = 0.45

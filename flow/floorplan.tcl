@@ -59,6 +59,13 @@ if {$core_height * (1.0 - $::env(NOTCH_HEIGHT)) < $least_arm} {
     puts [format "outline: height raised to %.0f um to fit the bank stack" $core_height]
 }
 
+if {$::env(CORE_WIDTH) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+    puts [format "outline: frozen core of %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height * (1.0 - $notch_share))}]]
+}
+
 # Snap to sites and rows
 set site_width 0.48
 set row_height 3.78
