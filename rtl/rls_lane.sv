@@ -297,8 +297,9 @@ module rls_lane
     // V accumulation
 
     // The accumulator is read one stage ahead of the add, so the 16-way read mux
-    // stays out of the one-cycle loop. Back-to-back slots into the same tap (a
-    // diagonal followed by the next entry of its row) take the previous sum instead.
+    // stays out of the one-cycle loop. A read of the tap that the add stage is writing
+    // (a diagonal followed by the next entry of its row) loads the new sum instead.
+    // Only a read slot forwards, so v_partial between slots is the stored word.
     logic               read_slot;
     logic [3:0]         read_target;
     logic [3:0]         v_select;
@@ -307,11 +308,9 @@ module rls_lane
     logic signed [33:0] read_im;
     logic               accumulate;
     logic [3:0]         target;
-    logic               repeat_target;
+    logic               forward;
     logic signed [33:0] sum_re;
     logic signed [33:0] sum_im;
-    logic signed [33:0] last_re;
-    logic signed [33:0] last_im;
     logic [67:0]        v_bus;
     logic               clear_v;
 
@@ -320,28 +319,19 @@ module rls_lane
     assign accumulate = stage[6].valid && !stage[6].update;
     assign target = stage[6].second ? stage[6].col : stage[6].row;
     assign v_select = read_slot ? read_target : v_index;
+    assign forward = read_slot && accumulate && (read_target == target);
 
     always_ff @(posedge lane_clk) begin
-        {read_re, read_im} <= v_word[v_select];
-        repeat_target <= read_slot && accumulate && (read_target == target);
-    end
-
-    assign v_partial = {read_re, read_im};
-
-    always_comb begin
-        if (repeat_target) begin
-            sum_re = last_re + contribution_re;
-            sum_im = last_im + contribution_im;
+        if (forward) begin
+            {read_re, read_im} <= {sum_re, sum_im};
         end else begin
-            sum_re = read_re + contribution_re;
-            sum_im = read_im + contribution_im;
+            {read_re, read_im} <= v_word[v_select];
         end
     end
 
-    always_ff @(posedge lane_clk) begin
-        last_re <= sum_re;
-        last_im <= sum_im;
-    end
+    assign v_partial = {read_re, read_im};
+    assign sum_re = read_re + contribution_re;
+    assign sum_im = read_im + contribution_im;
 
     assign clear_v = pass_go;
     assign v_bus = clear_v ? 68'd0 : {sum_re, sum_im};
