@@ -15,9 +15,11 @@ it says otherwise.
 Outline
 -------
 
-The outline is computed by ``flow/floorplan.tcl`` from the synthesized
-netlist, after the flip-flops have become scan flip-flops and with one tie cell
-for every tie load. Standard cells and SRAMs together fill 53% of the L core:
+The outline is frozen at the one that the first full runs sized, because the
+specification's die-area target counts it. ``flow/floorplan.tcl`` sized it
+from the synthesized netlist, after the flip-flops had become scan flip-flops
+and with one tie cell for every tie load, so that standard cells and SRAMs
+filled 53% of the L core:
 
 .. code-block:: text
 
@@ -25,17 +27,19 @@ for every tie load. Standard cells and SRAMs together fill 53% of the L core:
    H = sqrt(A_core / (1.6 * (1 - 0.35 * 0.45)))      W = 1.6 H
    notch = 0.35 W by 0.45 H
 
-In the latest run A_cells was 1,691,338 um2 and A_sram 525,421 um2, so the L
-core is 4,182,565 um2. The width and height are rounded to the 0.48 um
-site and the 3.78 um row, and the core keeps 10.08 um (x) and 11.34 um (y) from
-the die edge for the pins.
+The width and height were rounded to the 0.48 um site and the 3.78 um row,
+and the core keeps 10.08 um (x) and 11.34 um (y) from the die edge for the
+pins. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` now hold that
+core, and the script sizes from the netlist only when they are empty. In run
+r28 A_cells was 1,623,594 um2 and A_sram 525,421 um2, which fill 52.9% of the
+frozen core.
 
 ============== ===================== =====================
 item           die (um)              core (um)
 ============== ===================== =====================
-bounding box   2,838.72 x 1,784.16   2,818.56 x 1,761.48
-notch          986.40 x 793.80       986.40 x 793.80
-inner corner   (1,852.32, 990.36)    (1,842.24, 979.02)
+bounding box   2,796.96 x 1,757.70   2,776.80 x 1,735.02
+notch          972.00 x 782.46       972.00 x 782.46
+inner corner   (1,824.96, 975.24)    (1,814.88, 963.90)
 ============== ===================== =====================
 
 The die is the L polygon itself. ``initialize_floorplan`` takes it and cuts

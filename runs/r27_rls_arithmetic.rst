@@ -137,3 +137,47 @@ Checks seen to fail on the previous arithmetic
   ``test_large_initial_scale_at_half_lambda_keeps_the_matrix`` fail on the
   model without the flags of F3, which also gives widesums 23
   reinitialisations.
+
+RTL and bench
+-------------
+
+The RTL follows the model bit for bit. In the lanes a coarse matrix entry
+enters the v products and the update with 10 fractional bits, the write-back
+rounds to the matrix range, and the load is added to the real part of the
+aligned diagonal entry a stage before the update, so the one-cycle
+accumulate and rescale keeps its depth. In the gain unit c is converted with
+its own range, the k c products and t are 39 bits wide in the reduce
+pipeline, and the initialising and guard passes load both generations of
+held flags. The sequencer clamps INIT_SCALE where it latches it.
+
+The bench took the three new cases as one run (``+test=arithmetic``), since
+the sign-off allows twelve runs. Two checks were added for mutants that
+survived the new draw: core reads on a quiet port must be acknowledged
+within 5 clk_reg cycles (mutant 91, the register file's send stuck on, whose
+reads came in cycles 6 to 9), and HELD must read 0 after a START until the
+initialising pass (mutant 104, the gain unit's clearing of the flags stuck
+off). The register run's STATUS read during a training now accepts track in
+the pass between the last training symbol and the first decision, a window
+that the fullscale training entered once its reinitialising passes were
+gone.
+
+``signoff run --only lock,design,bench,coverage,mutants`` at commit
+03a6210::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_cycles_per_symbol=207
+
+The survivors are the six that ``make prove-mutants`` and the four-state
+check settle (13, 20, 21, 99, 102 and 109; run record r19). The workload
+takes 207.00 cycles a symbol against 205.72 before, because the old
+arithmetic reinitialised P four times in that run and a reinitialising pass
+is shorter. The limit is 212.
+
+The netlist is about 1,000 cells larger (83,875 cells in a synthesis of the
+first RTL step), and sizing the core from it at 53% gave a die of
+2,801.8 x 1,761.5 um, over the die-area target. The outline is now frozen at
+the release's, which gives a start utilization of 53.2% on that netlist.
