@@ -60,6 +60,9 @@ t30   r25's trim (stopped)  n/a       n/a        n/a      n/a        n/a    n/a 
 t31   trim, pads moved      n/a       n/a        n/a      n/a        n/a    n/a     r25_clock_trunk_routed.rst
 r26   trunk trial, default  -0.005    -0.009     +0.077   0          0      1.90    r25_clock_trunk_routed.rst
 t32   r26's trim (crashed)  n/a       n/a        n/a      n/a        n/a    n/a     r25_clock_trunk_routed.rst
+r27   model and bench       n/a       n/a        n/a      n/a        n/a    n/a     r27_rls_arithmetic.rst
+r28   make signoff, clean   -0.133    -2.603     +0.048   0          0      1.96    r28_make_signoff.rst
+r28e  ECO in r28, sign-off  -0.132    -2.531     +0.058   0          0      1.96    r28_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -123,3 +126,8 @@ r26 is r25 made again from the clock-tree stage with the trunk nets on the
 default routing rule, with sign-off's figures from the same seven checks;
 t32 is the trim stage on r26's repaired block, stopped by signal 11 in its
 hold repair.
+r27 is the RLS arithmetic changed in the model, the RTL and the bench, with
+function checks only. r28 is ``make signoff`` from a clean clone at commit
+6282edb, the first layout of that arithmetic; its row gives its sign-off's
+figures (hold at the fast corner). r28e is the ECO revision that r28's ECO
+step built, with its own sign-off's figures.
