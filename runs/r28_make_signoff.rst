@@ -127,3 +127,7 @@ What went unchecked
   multiplier path (-0.016 ns) has no fix.
 - The picture ``runs/r28_layout.png`` is ``make picture`` of r28's final
   database.
+
+The worst setup and hold path of each mode and corner of both revisions are
+in ``runs/r28_worst_paths_base.txt`` and ``runs/r28_worst_paths_eco.txt``
+(``scripts/worst_paths.py`` on the two sign-off folders).
