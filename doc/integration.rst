@@ -23,6 +23,12 @@ wrote and read back the hand-off views. Below the revisions are called base
 unless it names r22's release run or another run. The project's own checks
 still hold two misses, which the section Open items explains.
 
+These notes describe release 1.0 and its views. The RTL has changed since
+(the RLS arithmetic, in the specification's sections Number formats to
+Matrix pass), and no layout of the present RTL is signed off yet, so there
+are no views of it. Its outline is release 1.0's, and the floorplan check
+finds the same pin sides and SRAM edges in run r28.
+
 After release 1.0 the ECO script was changed so that it no longer buffers
 the SRAM outputs a second time and leaves the registers' cells alone. Its
 revision on the same base, r24e2 (run record r24), adds 33 cells where
