@@ -124,7 +124,14 @@ What went unchecked
   committed, so the repository's record stays release 1.0's.
 - The ECO's own checks and figures are those of a block that misses setup.
 - The fix of the v path (632b64a) has no layout yet, and the gain unit's
-  multiplier path (-0.016 ns) has no fix.
+  multiplier path (-0.016 ns) has no fix. Trial t28 (commit 5c7e457, flow to
+  the clock-tree stage, stopped in its second setup repair to land) ended its
+  first repair at -0.252 ns on 19 endpoints, worst
+  ``g_lane[0].u_lane.contribution_im[28]``, where r28 stood at -0.211 ns on
+  83 endpoints, worst a v bank. The v banks are no longer the worst
+  endpoints there; the path from the multiplier through the alignment choice
+  into the contribution register is next, and it was -0.130 ns after r28's
+  second repair at that stage.
 - The picture ``runs/r28_layout.png`` is ``make picture`` of r28's final
   database.
 

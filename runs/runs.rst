@@ -63,6 +63,7 @@ t32   r26's trim (crashed)  n/a       n/a        n/a      n/a        n/a    n/a 
 r27   model and bench       n/a       n/a        n/a      n/a        n/a    n/a     r27_rls_arithmetic.rst
 r28   make signoff, clean   -0.133    -2.603     +0.048   0          0      1.96    r28_make_signoff.rst
 r28e  ECO in r28, sign-off  -0.132    -2.531     +0.058   0          0      1.96    r28_make_signoff.rst
+t28   clock tree (stopped)  -0.252    -2.3       n/a      n/a        n/a    n/a     r28_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -130,4 +131,6 @@ r27 is the RLS arithmetic changed in the model, the RTL and the bench, with
 function checks only. r28 is ``make signoff`` from a clean clone at commit
 6282edb, the first layout of that arithmetic; its row gives its sign-off's
 figures (hold at the fast corner). r28e is the ECO revision that r28's ECO
-step built, with its own sign-off's figures.
+step built, with its own sign-off's figures. t28 is the flow at commit
+5c7e457 (the v path forwarded) to the clock-tree stage, stopped in its second
+setup repair; its row gives the first repair's figures.
