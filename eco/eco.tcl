@@ -27,6 +27,56 @@ puts "eco: start"
 report_timing_summary eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Buffers too weak for the frozen block's extracted wires
+# repair_design judges the nets that it changes on its own wire estimate, which
+# can read a long net's slew lower than the extraction does (run r28: a port
+# buffer, sg13g2_buf_4, drove two register D pins 0.55 mm away at 0.85 ns
+# against the 0.8 ns limit, and repair_design left it). A data pin whose slew,
+# on the extraction read in, stays above the limit less the margin gets its
+# net's driver sized up a step, if that driver is a buffer; the round repeats
+# until no pin is over or no buffer can grow. The clock tree is left alone.
+proc upsize_weak_drivers {limit margin} {
+    set target [expr {$limit * (1.0 - $margin / 100.0)}]
+    set total 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set resized 0
+        set seen [dict create]
+        foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $target || [get_property $pin is_clock]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                puts "eco: [get_full_name $pin] at [format %.3f $slew] ns has no single driver"
+                continue
+            }
+            set inst [get_cells -of_objects $drivers]
+            set name [get_full_name $inst]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [get_property $inst ref_name]
+            if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+                puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driver $name ($master) not sized"
+                continue
+            }
+            set next sg13g2_buf_[expr {$size * 2}]
+            puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driver $name $master -> $next"
+            replace_cell $inst [lindex [get_lib_cells */$next] 0]
+            incr resized
+        }
+        set total [expr {$total + $resized}]
+        if {$resized == 0} {
+            break
+        }
+    }
+    puts "eco: $total buffers sized up for slew"
+    return $total
+}
+
 # Connections and cells before the ECO
 proc net_pins {} {
     set pins [dict create]
@@ -76,6 +126,7 @@ buffer_sram_pins $::env(ECO_SRAM_PIN_SLEW) Inf $::env(PORT_BUFFER_CELL)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+upsize_weak_drivers $::env(ECO_MAX_TRANSITION) $::env(ECO_SLEW_MARGIN)
 # Setup by sizing alone, so that the extracted parasitics of the nets stay true
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

@@ -35,11 +35,19 @@ FLOW_MODE      ?= flow
 
 # Synthesis
 SYNTH_FLATTEN_HELPERS ?= 1
+# flow/abc.script maps for delay: &syn2, &if -g and &synch2, then a second
+# &if -g and &dch -f ahead of &nf. Trial s29 (synthesis, slow corner, no
+# wires): ABC's delay 5.20 -> 4.55 ns and cell area 1.383 -> 1.349 mm2 against
+# the script without the last two steps, the lanes' contribution path 6.18 ->
+# 5.23 ns and the multipliers' stages about 1 ns shorter.
 ABC_SCRIPT     ?= flow/abc.script
 ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6
 CLOCK_PERIOD_PS = 7272
-ABC_DELAY_PS   ?= 4000
+# ABC's delay target (ps, its own load model). The mapping of flow/abc.script
+# reaches about 4.5 ns here, so the target is not met and the mapper gives its
+# fastest result; 3,500 is the value at which that was measured (trial s29c).
+ABC_DELAY_PS   ?= 3500
 # Modules kept apart until mapping, so that their cells stay named by unit. The
 # list is empty: the rtl check reads the RTL flat and merges equal registers
 # across units (the four history banks' read pipelines, the operand registers
@@ -165,5 +173,7 @@ SRAM_OUTPUT_SPAN  = 150
 # uncertainty, and slew margin under their 0.8 ns limit, in percent
 ECO_HOLD_MARGIN   = 0.04
 ECO_SLEW_MARGIN   = 10
+# The ECO constraints' transition limit (ns), which eco/eco.tcl sizes buffers to
+ECO_MAX_TRANSITION = 0.8
 # SRAM inputs over this slew (ns, slow corner) get a buffer beside the pin
 ECO_SRAM_PIN_SLEW    = 0.45
