@@ -23,6 +23,14 @@ CLOCK_POST_TRIM      ?= 0
 CLOCK_TRIM_QUANTILE  ?= 0.5
 CLOCK_TRIM_TOLERANCE ?= 0.03
 
+# The setup fix on the repaired, routed block (flow/fix.tcl): cells on paths
+# under FIX_SETUP_MARGIN (ns, slow corner, the flow's extraction) are sized,
+# and only the nets whose pins changed are routed again. The flow's extraction
+# read r28's worst path 0.205 ns worse than sign-off's. ROUTE_FIX=0 leaves the
+# stage out. Kept out of flow/config.mk, which every stage hashes.
+ROUTE_FIX        ?= 1
+FIX_SETUP_MARGIN ?= 0.1
+
 # The ECO revision (specification, section ECO revision) builds with its own constraints
 # and finishes the stage that eco/eco.tcl writes
 ifeq ($(ECO),1)
@@ -45,13 +53,14 @@ export REPAIR_SETUP REPAIR_SETUP_PASSES ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENN
 export ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_REPAIR
 export ECO_THREADS DRT_END_ITER SRAM_PIN_SLEW SRAM_OUTPUT_SPAN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ECO_MAX_TRANSITION ROW_CUT_HALO SRAM_EDGE_REACH PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL CLOCK_GATE_SLEW CLOCK_GATE_CELL CLOCK_GATE_LATE CLOCK_GATE_TARGET CLOCK_PORT_CELL SLEW_MARGIN CAP_MARGIN
 export CLOCK_TRIM_QUANTILE CLOCK_TRIM_TOLERANCE
+export ROUTE_FIX FIX_SETUP_MARGIN
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETUP     := flow/setup.tcl flow/config.mk $(SDC_FILE)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 RUN_BACKEND  = THREADS=$(BACKEND_THREADS) $(OPENROAD) -exit -no_splash -threads $(BACKEND_THREADS)
 
-.PHONY: synth floorplan place cts route repair trim final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
+.PHONY: synth floorplan place cts route repair trim fix final eco views signoff signoff-scripts check-floorplan check-floorplan-negative report-place images ci clean
 .PHONY: picture picture-clock
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -61,6 +70,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 repair: $(BUILD_DIR)/5_repair.odb
 trim: $(BUILD_DIR)/5_trim.odb
+fix: $(BUILD_DIR)/5_fix.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds views
 views: $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib
 
@@ -97,6 +107,8 @@ REPAIR_SETTINGS    = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE SETUP_MARGI
                      PORT_BUFFER_CELL MAX_FANOUT CLOCK_PIN_SLEW CLOCK_LEAF_SPAN CLOCK_LEAF_CELL SLEW_MARGIN CAP_MARGIN DRT_END_ITER
 TRIM_SETTINGS      = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_TRIM_QUANTILE CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN \
                      REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS DRT_END_ITER
+FIX_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE FIX_INPUT FIX_SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 \
+                     ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN DRT_END_ITER
 FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR FINAL_INPUT
 
 $(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE
@@ -131,16 +143,22 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
-# The repair stage after routing runs only with ROUTE_REPAIR=1, and the trunk's
-# trim after it only with CLOCK_POST_TRIM=1 as well
+# The repair stage after routing runs only with ROUTE_REPAIR=1, the trunk's
+# trim after it only with CLOCK_POST_TRIM=1 as well, and the setup fix last,
+# on whichever of them ran, with ROUTE_FIX=1
+ifeq ($(ROUTE_REPAIR)$(CLOCK_STRUCTURE)$(CLOCK_POST_TRIM),1trunk1)
+FIX_INPUT = 5_trim
+else ifeq ($(ROUTE_REPAIR),1)
+FIX_INPUT = 5_repair
+else
+FIX_INPUT = 5_route
+endif
 ifeq ($(ECO),1)
 FINAL_INPUT = 5_eco
-else ifeq ($(ROUTE_REPAIR)$(CLOCK_STRUCTURE)$(CLOCK_POST_TRIM),1trunk1)
-FINAL_INPUT = 5_trim
-else ifeq ($(ROUTE_REPAIR),1)
-FINAL_INPUT = 5_repair
+else ifeq ($(ROUTE_FIX),1)
+FINAL_INPUT = 5_fix
 else
-FINAL_INPUT = 5_route
+FINAL_INPUT = $(FIX_INPUT)
 endif
 
 $(STAMPS)/repair: $(BUILD_DIR)/5_route.odb $(SETUP) flow/extract.tcl flow/repair.tcl flow/repair_procs.tcl FORCE
@@ -157,6 +175,13 @@ $(STAMPS)/trim: $(BUILD_DIR)/5_repair.odb $(SETUP) flow/clock_post_trim.tcl flow
 $(BUILD_DIR)/5_trim.odb: $(STAMPS)/trim
 	$(RUN_BACKEND) -log $(BUILD_DIR)/5_trim.log flow/clock_post_trim.tcl
 
+$(STAMPS)/fix: $(BUILD_DIR)/$(FIX_INPUT).odb $(SETUP) flow/extract.tcl flow/fix.tcl flow/repair_procs.tcl FORCE
+	$(call stamp,$(FIX_SETTINGS))
+
+$(BUILD_DIR)/5_fix.odb: $(STAMPS)/fix
+	EXTRACT_STAGE=$(FIX_INPUT) EXTRACT_PREFIX=5_fix_before $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix_extract.log flow/extract.tcl
+	FIX_INPUT=$(FIX_INPUT) $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix.log flow/fix.tcl
+
 # final.tcl writes the .v, .def and a SPEF for each corner beside the database
 $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb $(SETUP) flow/final.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
@@ -172,7 +197,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final
 ECO_BASE    ?= base
 ECO_VARIANT ?= eco
 ECO_START    = build/$(DESIGN_NAME)/$(ECO_BASE)
-ECO_SETTINGS = $(KIT_SETTINGS) ECO_THREADS ECO_BASE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW PORT_BUFFER_CELL CAP_MARGIN SETUP_MARGIN \
+ECO_SETTINGS = $(KIT_SETTINGS) ECO_THREADS ECO_BASE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SRAM_PIN_SLEW ECO_MAX_TRANSITION PORT_BUFFER_CELL CAP_MARGIN SETUP_MARGIN \
                GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS DRT_END_ITER
 
 eco:

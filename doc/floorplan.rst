@@ -278,6 +278,17 @@ whose net spans more than 150 um, and ``buffer_sram_pins`` measures that span
 from the SRAM's centre, so a second call buffered each of those outputs once
 more (224 of the first ECOs' 257 added cells, run record r24).
 
+``repair_design`` judges a net that it changes on its own wire estimate,
+which can read a long net's slew lower than the frozen block's extraction:
+in r28's ECO a port buffer (``sg13g2_buf_4``) drove two
+``g_bank[3].ram_write_data`` D pins 0.55 mm away at 0.85 and 0.84 ns, and
+``repair_design`` left them. After it, ``upsize_weak_drivers`` reads every
+data pin's slew on the extraction and sizes the driving buffer up a step
+where a pin stays over 0.8 ns less the ECO's 10% margin, until none is over
+or no buffer can grow; the registers and the clock tree are left alone. On
+r28's extraction one step, to ``sg13g2_buf_8``, brought both pins under
+0.72 ns.
+
 The frozen tree's arrivals still move by a few picoseconds, because the
 wires that the ECO routes couple to the clock wires beside them. The port
 budgets count from the register nearest clk_core's mean arrival, and several
