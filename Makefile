@@ -25,7 +25,7 @@ CLOCK_TRIM_TOLERANCE ?= 0.03
 
 # The setup fix on the repaired, routed block (flow/fix.tcl): cells on paths
 # under FIX_SETUP_MARGIN (ns, slow corner, the flow's extraction) are sized,
-# and only the nets whose pins changed are routed again. The flow's extraction
+# hold is repaired again, and only the nets whose pins changed are routed again. The flow's extraction
 # read r28's worst path 0.205 ns worse than sign-off's. ROUTE_FIX=0 leaves the
 # stage out. Kept out of flow/config.mk, which every stage hashes.
 ROUTE_FIX        ?= 1
@@ -108,7 +108,7 @@ REPAIR_SETTINGS    = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE SETUP_MARGI
 TRIM_SETTINGS      = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_TRIM_QUANTILE CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN \
                      REPAIR_SETUP GRT_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS DRT_END_ITER
 FIX_SETTINGS       = $(KIT_SETTINGS) BACKEND_THREADS CLOCK_STRUCTURE FIX_INPUT FIX_SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 \
-                     ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS SLEW_MARGIN CAP_MARGIN DRT_END_ITER
+                     ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN ANTENNA_ROUNDS DRT_END_ITER
 FINAL_SETTINGS     = $(KIT_SETTINGS) BACKEND_THREADS ROUTE_REPAIR FINAL_INPUT
 
 $(STAMPS)/synth: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) FORCE

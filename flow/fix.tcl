@@ -76,7 +76,9 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# No repair_design here: after the hold repair it stopped on a new hold
+# buffer's net (RSZ-0074, no global route to its load, trial r30 first try).
+# Sizing up only strengthens drivers, and the report below lists any slew left.
 report_timing_summary fix
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
