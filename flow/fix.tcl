@@ -79,6 +79,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 # No repair_design here: after the hold repair it stopped on a new hold
 # buffer's net (RSZ-0074, no global route to its load, trial r30 first try).
 # Sizing up only strengthens drivers, and the report below lists any slew left.
+# The reports read the extraction again, with a placement estimate for the
+# nets that changed, not the global routes.
+read_parasitics
 report_timing_summary fix
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
