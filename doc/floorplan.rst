@@ -261,6 +261,15 @@ Only new, resized and displaced cells are legalized; every other cell is
 locked. A net whose pins, places or cells changed loses its wires and is routed
 again, incrementally; the others keep theirs.
 
+The incremental route moves paths again: in r29 the repair's sizing reached
++0.001 ns on the extraction before it and -0.068 ns on the one after, and
+sign-off missed setup by 0.005 ns on one SRAM read path. A last stage,
+``flow/fix.tcl`` (``make fix``, ``ROUTE_FIX=1``), therefore extracts the
+repaired block again, sizes cells on the paths under ``FIX_SETUP_MARGIN``
+(0.1 ns on the flow's extraction, which read r28's worst path 0.205 ns worse
+than sign-off did), repairs hold, and routes only the nets that changed, in
+the same way. A block that already meets the margin is saved unchanged.
+
 ECO revision
 ------------
 

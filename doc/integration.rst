@@ -25,9 +25,14 @@ still hold two misses, which the section Open items explains.
 
 These notes describe release 1.0 and its views. The RTL has changed since
 (the RLS arithmetic, in the specification's sections Number formats to
-Matrix pass), and no layout of the present RTL is signed off yet, so there
-are no views of it. Its outline is release 1.0's, and the floorplan check
-finds the same pin sides and SRAM edges in run r28.
+Matrix pass). Its layout of run r30 (run record r29 and r30) is signed off
+in both revisions (SIGNOFF PASS, 29 checks for the base and 30 for the ECO), and ``make handoff`` wrote its views at
+commit e793a48, which ``make handoff-check`` read back (layout and timing pass for both revisions, every figure within 3 ps), but
+it has had no release run yet, so the figures below stay release 1.0's
+until release 1.1. Its outline, pin sides and SRAM edges are release
+1.0's; the floorplan check finds them unchanged in r29's placement, which
+r30 kept. Its setup slack at the slow corner is +0.150 ns, hold +0.071 ns at
+the fast corner, port skew 0.372 ns and power 111.1 mW.
 
 After release 1.0 the ECO script was changed so that it no longer buffers
 the SRAM outputs a second time and leaves the registers' cells alone. Its

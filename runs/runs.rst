@@ -64,6 +64,10 @@ r27   model and bench       n/a       n/a        n/a      n/a        n/a    n/a 
 r28   make signoff, clean   -0.133    -2.603     +0.048   0          0      1.96    r28_make_signoff.rst
 r28e  ECO in r28, sign-off  -0.132    -2.531     +0.058   0          0      1.96    r28_make_signoff.rst
 t28   clock tree (stopped)  -0.252    -2.3       n/a      n/a        n/a    n/a     r28_make_signoff.rst
+s29   synthesis (4 scripts) n/a       n/a        n/a      n/a        n/a    1.35    r29_make_signoff.rst
+r29   make signoff, stopped -0.005    -0.005     n/a      0          0      1.86    r29_make_signoff.rst
+r30   fix stage, sign-off   +0.150    0          +0.071   0          0      1.86    r29_make_signoff.rst
+r30e  ECO in r30, sign-off  +0.148    0          +0.051   0          0      1.86    r29_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -134,3 +138,11 @@ figures (hold at the fast corner). r28e is the ECO revision that r28's ECO
 step built, with its own sign-off's figures. t28 is the flow at commit
 5c7e457 (the v path forwarded) to the clock-tree stage, stopped in its second
 setup repair; its row gives the first repair's figures.
+s29 is four ABC scripts synthesized side by side at commit 445a3a2; its area
+is the kept script's. r29 is ``make signoff`` from a clean clone at commit
+ccaee81, stopped in its block's drc check once slack had failed; its row
+gives its sign-off's setup figures and the final stage's cell area. r30 is
+r29's stages up to the repair with the setup fix stage, the final stage and
+the sign-off steps at commit e793a48; its row gives its sign-off's figures
+(hold at the fast corner), and r30e the ECO revision that it built, with its
+own sign-off's figures.
