@@ -86,7 +86,8 @@ The run was stopped at 22:16, in the block's drc check and before the ECO's
 sign-off, because its block was to be replaced by r30's. Its ECO stage had
 sized no buffer: the two data pins over 0.72 ns on r29's extraction (0.778
 and 0.720 ns) are driven by an ``sg13g2_or2_2`` and a register, which it
-leaves alone. The ECO's final stage listed no slew over 0.8 ns on the flow's extraction.
+leaves alone. The ECO's final stage listed no slew over 0.8 ns on the
+flow's extraction.
 Peak memory in use: 35.8 GB at 21:38, while the block's sign-off ran beside
 the ECO's stages.
 
@@ -109,15 +110,16 @@ placement estimate for changed nets.
 r30: r29's block through the setup fix stage
 --------------------------------------------
 
-r30 is the make signoff steps at commit e793a48 from the setup fix stage on:
-a clean clone whose build folder holds copies of r29's synthesis to repair
-stages (their stamps match, so make did not run them again), then ``make
-fix``, ``make final`` and the same sign-off steps as ``make signoff``
-(block sign-off, own checks and ECO stages side by side, then the ECO's
-sign-off and own checks). It is not a single ``make signoff``.
+r30 is a clean clone whose build folder holds copies of r29's synthesis to
+repair stages (their stamps match, so make did not run them again), then
+``make fix`` at commit 7622a1d, and ``make final`` and the same sign-off
+steps as ``make signoff`` (block sign-off, own checks and ECO stages side by
+side, then the ECO's sign-off and own checks) at commit e793a48, which
+changes only ``signoff/pending`` against 7622a1d. It is not a single ``make
+signoff``.
 
-The fix stage (22:00 to 22:19, 12 threads) read -0.068 ns on its input's extraction,
-sized 148 cells up and added 39 (19 of them hold buffers) and changed 482
+The fix stage (22:00 to 22:19, 12 threads) read -0.068 ns on its input's
+extraction, sized 148 cells up and added 39 (19 of them hold buffers) and changed 482
 nets: +0.074 ns setup at the slow corner and +0.054 ns hold at the fast one
 on the extraction before its own route. After that route its own
 extraction read +0.073 ns setup, +0.054 ns hold and TNS 0; the router ended
