@@ -191,8 +191,11 @@ outline; the goals pass (18 added, 6 moved). The own checks: floorplan
     shift  fast_1p32V_m40C    5.626774   5.626763   0.000000   0.000000  27145 / 27145
 
 The worst path at the slow corner is the block's (an SRAM read into
-``corr_rd_data[83]``), 1.8 ps slower; whether the ECO touched it, and why
-it lost the 1.8 ps, were not traced. The worst paths of each mode and
+``corr_rd_data[83]``), 1.8 ps slower. Its data path has the same cells
+and delays within 1 ps in both reports; the SRAM's launch clock is slower
+in the ECO at ``clkbuf_leaf_6_clk_core`` (+1.3 ps) and
+``clock_leaf_12759836`` (+2.0 ps). What slowed that branch (a new load or
+a new wire beside it) was not traced. The worst paths of each mode and
 corner are in ``runs/r30_worst_paths_eco.txt``.
 
 Memory and hand-off views
