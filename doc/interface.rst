@@ -147,8 +147,9 @@ since the block does not check them. A field written outside its width keeps
 only its listed bits.
 
 DELAYS and PROF_DATA hold the picks and the profile of the last training.
-Until the pick of a new training is done, a read of either may return old or
-new values (order free). The previous training's values stay until
+Until the pick of a new training is done, a DELAYS read may return any value,
+and a PROF_DATA read returns the entry before or after the correlator's write
+(order free). The previous training's values stay until
 correlation starts. The picks are then cleared and built up during the
 correlation, and the profile words are rewritten.
 
