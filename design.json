@@ -15,6 +15,7 @@
     "rtl/slicer.sv",
     "rtl/ff_fb_filter.sv",
     "rtl/pipelined_multiplier.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/rls_lane.sv",
     "rtl/rls_gain.sv",
     "rtl/symbol_sequencer.sv",
@@ -67,6 +68,7 @@
       "+test=fullscale",
       "+test=fourarrivals",
       "+test=arithmetic",
+      "+test=channels",
       "+test=modchange",
       "+test=retrain",
       "+test=starve +seed=3",

@@ -179,10 +179,11 @@ F3           The initialising pass and a guard pass wrote no held   medium   Bot
              flags, so the next two passes forgot: at lambda 0.5 an          matrix (every used tap when S0 is 4.0 or       model tests of the flags and of lambda 0.5
              initial 15.996 was scaled past the matrix range                 more), and the two passes after them scale
              (widesums: 21 reinitialisations in 100 decisions)               with those flags
-F4           At lambda 0.997 and above P's smallest eigenvalue      medium   None in the arithmetic: the guard catches it,  ``test=slowforget``, which is also the
-             comes down to the coarse step, and the guard fires              every decision stays right, and a finer matrix bench's run through the guard
-             again (workload channel at 0.999: two                           step would shrink the INIT_SCALE range. The
-             reinitialisations in 300 decisions)                             specification states the behaviour
+F4           At lambda 0.997 and above P's smallest eigenvalue      medium   None in the arithmetic: the guard catches it,  ``test=slowforget``, which no longer
+             comes down to the coarse step, and the guard fires              every decision stays right, and a finer matrix reinitialises since B2; the run through the
+             again (workload channel at 0.999: two                           step would shrink the INIT_SCALE range. The    guard is B3's
+             reinitialisations in 300 decisions)                             specification states the behaviour. Superseded
+                                                                             by B2
 F5           The load adds misadjustment, and might bias the taps   low      None needed: held taps take no load, so a      ``test=fade``; run record r27
              or grow a faded tap's diagonal                                  faded diagonal stops at the held level; the
                                                                              cost is stated in the specification
@@ -195,4 +196,72 @@ F7           The number-format table did not render (a row wider    low      Tab
 F8           The floating-point reference did not clamp INIT_SCALE, low      Both references clamp; the interface says that model tests
              and lambda 0.5 gives a LAMBDA_INV of 0x20000, which             lambda 0.5 takes 0x1FFFF
              the 17-bit field cuts to 0
+============ ====================================================== ======== ============================================== ==========================================
+
+RLS arithmetic after run r30
+----------------------------
+
+Two faults of the RLS arithmetic, B1 and B2, were found after run r30 on
+random channels that the bench did not have. Their fix (run record r31) was
+reviewed twice before the block was laid out again, each time by one
+reviewer with no part in it, from the specification, the model and the RTL
+change, with model runs of the reviewer's own. The first review (G1 to G8)
+rejected an earlier version, and the second (H1 to H6) read the version that
+was built. B3 to B5 were found while the fix was built. G3, H1 and H2 are
+open and listed in the README.
+
+============ ====================================================== ======== ============================================== ==========================================
+finding      failing case                                           severity fix                                            covered by
+============ ====================================================== ======== ============================================== ==========================================
+B1           Channel 164 of the random sweep (arrivals one and two  high     A tap holds at H = 16 lambda^4 - 1/32 (15.23   ``test=channels`` (closearrivals, whose
+             symbols apart on each branch, 16-QAM, 30 dB, reset              at lambda 0.99), derived from LAMBDA, with a   generator fails above 1% wrong or on a
+             settings): 516 of 1,100 decisions wrong against 0 for           margin for the flags' two-pass delay           reinitialisation); model test of the
+             a floating-point RLS. Taps of close arrivals have                                                              channel; sweep of run record r31
+             diagonals above 4.0 on a healthy channel, and holding
+             them there stopped their forgetting. Six of 1,500
+             channels were lost this way at lambda 0.99.
+B2           Channel 34 at lambda 0.999: P lost its positive        high     Matrix parts in four ranges (2-bit exponent,   ``test=channels`` (slowarrivals, same
+             definiteness some 80 passes before the guard fired,             14-bit significand, steps of 2^-16, 2^-13,     checks); model test of the channel; sweeps
+             and after the reinitialisation 708 of 1,100 decisions           2^-11 and 2^-9), and a diagonal load of one    at lambda 0.99 to 0.999 in run record r31
+             were wrong against 0. 17 of 1,500 channels were lost            step of the entry's range
+             at 0.999, 15 of them after a reinitialisation.
+B3           With the new arithmetic the case slowforget no longer  medium   New case guard: LAMBDA_INV and LAMBDA_ISQRT of ``test=channels`` (guard, nine
+             reinitialises P, so the bench had no run through the            lambda 0.8 with LAMBDA at 0.99 push a diagonal reinitialisations in 200 decisions)
+             guard                                                           past the end of the range; slowforget now
+                                                                             checks that no reinitialisation happens
+B4           The guard case mismatched from decision 56: after a    medium   The specification and the model follow the     ``test=channels`` (guard); model test of
+             LAMBDA_ISQRT write the RTL scaled u''(n+1) with the             RTL: u''(n+1) is formed in pass n-1 with that  the timing
+             old value for one pass and the model with the new               pass's LAMBDA_ISQRT
+B5           The four-range pick put the lanes' update cycle at     medium   Each lane product is aligned in the            synthesis-only timing in run record r31
+             6.49 ns and the v contribution at 7.21 ns on the                multiplier's product stage                     (worst 5.80 ns)
+             synthesized netlist (slow corner, no wires), against            (``lane_multiplier``), and the hold limit is
+             5.43 and 5.23 ns before                                         formed in two registered steps
+G1           First review of an earlier version (a 1-bit exponent   high     Replaced by B2's four ranges                   sweeps of run record r31
+             with steps of 2^-13 below 2.0): at lambda 0.999 the
+             guard still reinitialised P on 190 channels and 16
+             were lost, channel 1473 with 264 wrong
+G2           The same version held taps at 16 lambda^2: strong,     medium   The limit falls as lambda^4                    trial cases at lambda 0.5 to 0.9 in run
+             clipped QPSK channels at lambda 0.6 to 0.8 were lost                                                           record r31
+             (seed 9 at 0.8: 433 wrong) that a hold at 4.0 kept
+G3           A LAMBDA change during tracking scales an entry just   medium   Not changed. Holding every used tap for two    none yet
+             below the old limit by the new 1/lambda for two                 passes after a LAMBDA change removed it in the
+             passes: channel 34 from 0.99 to 0.9 clamps 47 parts             model. The specification states the behaviour
+             and reinitialises P
+G4 to G6     Text and tests of the earlier version: the Matrix pass medium   Rewritten with B1 and B2                       ``make ci-model``; reading
+             section gave the old load, four model tests failed,
+             the margin derivation counted three roundings
+G7, H1       A held tap that still carries signal takes neither     medium   Not changed. Loading a held tap while its      none yet
+             forgetting nor load. Noiseless full-scale QPSK at               diagonal is below H + 1/4 removed it in the
+             lambda 0.99 (seed 5): P indefinite on 89 passes from            model
+             pass 273, guard never fired, every decision right. At
+             lambda 0.5 with INIT_SCALE 0x0FFF the guard fired at
+             pass 166
+G8           LAMBDA_INV cannot hold 2.0                             low      The interface gives 0x1FFFF for lambda 0.5     model tests
+H2           At lambda 0.999 P can be indefinite without the guard  low      Stated in the specification; the guard sees    none
+             firing (channel 196, 408 passes, 256 wrong against 260          u^H P u of the current regressor only
+             for the floating-point RLS); the sweep counts only
+             reinitialisations
+H3 to H6     The initial matrix is written in range 3 whatever S0   low      Stated; figure corrected to -37.9 dB;          model tests
+             is; the workload figure was -38.0 dB; wording; the              reworded; the test runs at LAMBDA 0x8000,
+             margin test ran at one lambda                                   0xFF00 and 0xFFFF
 ============ ====================================================== ======== ============================================== ==========================================

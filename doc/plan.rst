@@ -115,7 +115,7 @@ filter output y, error e 16      X / 2^13          saturating, range +-4
 sums a_sum, v, c and k    34      X / 2^20          bounds below
 t = v - k c              39      X / 2^20
 write-back sum           40      X / 2^24
-P entry                  16      DFX, q = 10       I and Q each
+P entry                  16      matrix format     I and Q each
 pi, k                    16      DFX, q = 8        I and Q each
 c                        16      DFX, q = 4        I and Q each
 lambda                   16      X / 2^16          unsigned
@@ -139,20 +139,30 @@ Dual fixed point (DFX)
 A DFX number is 16 bits: an exponent bit ``e`` (bit 15) and a 15-bit two's
 complement significand ``X`` (bits 14 to 0). Its value is ``X / 2^16`` when
 e = 0 (the fine range, below 0.25 in magnitude) and ``X / 2^q`` when e = 1 (the
-coarse range). pi and k use q = 8, so their coarse range reaches 64. c uses
-q = 4 and reaches 1024, and matrix entries use q = 10 and reach 16 in steps
-of 2^-10. This follows the dual fixed-point representation of *Dual Fixed-Point: An Efficient
-Alternative to Floating-Point Computation* (section 3). A complex DFX value
-stores I in bits 31 to 16 and Q in bits 15 to 0 of a 32-bit word, so each part
-has its own exponent.
+coarse range). pi and k use q = 8, so their coarse range reaches 64, and c
+uses q = 4 and reaches 1024. This follows the dual fixed-point representation
+of *Dual Fixed-Point: An Efficient Alternative to Floating-Point Computation*
+(section 3). A complex value stores I in bits 31 to 16 and Q in bits 15 to 0
+of a 32-bit word, so each part has its own exponent.
 
-The matrix needs the finer coarse step because P's smallest eigenvalues lie in
-directions that mix taps whose diagonal entries are in the coarse range. There
-they are differences of coarse entries, and at a step of 2^-8 the rounding of
-one pass would be as large as an eigenvalue near 0.01. c = pi^H u'' reaches
-about 100 in the first pass after an initialisation with full-scale samples,
-and a clamped c would leave pi(n+1) unequal to P(n) u(n+1), which makes P
-indefinite within a pass.
+Matrix parts extend the same idea to four ranges. A part is a 2-bit exponent
+``e`` (bits 15 and 14) and a 14-bit two's complement significand ``X`` (bits
+13 to 0), whose value is ``X / 2^f`` with f = 16, 13, 11 and 9 for e = 0 to
+3. The ranges end at 0.125, 1, 4 and 16. A value is held in the finest range
+that holds its rounded significand, and range 3 clamps.
+
+P needs the fine steps because its smallest eigenvalues lie in directions
+that mix taps of very different diagonal entries, and there they are
+differences of rounded entries. On a healthy channel at lambda 0.99 the
+smallest eigenvalue over the used taps settles near 0.02, and at 0.999 it is
+near 0.005 for the first few hundred passes, while a weakly excited direction
+still carries an eigenvalue of 5 to 7. With a 1-bit exponent and 15-bit
+significands, steps of 2^-10 from 0.25 upwards let the rounding take that
+eigenvalue below zero, and the guard reinitialised P on 95 of 1,500 random
+channels at lambda 0.999. Steps of 2^-13 below 2.0, and so also below 0.25,
+did the same on 190. The four ranges keep 2^-16 below 0.125, give 2^-13 up
+to 1.0, 2^-11 up to 4.0 and 2^-9 above, and on the same channels the guard
+fired once (run record r31).
 
 Conversion from a wide integer W with F fractional bits (F >= 16) rounds
 once::
@@ -162,8 +172,15 @@ once::
         if -16384 <= Xf <= 16383: return (e=0, X=Xf)
         return (e=1, X=clamp(rnd(W, F - q), -16384, 16383))
 
-The significand widens on the way into a product: a product with a DFX operand
-of exponent e has p(e) = 16 or q fractional bits from that operand, and each
+    mdfx(W, F):
+        for e = 0 to 3:
+            X = rnd(W, F - f(e))
+            if -8192 <= X <= 8191: return (e, X)
+        return (e=3, X=clamp(X, -8192, 8191))
+
+The significand widens on the way into a product: a product with a DFX or
+matrix operand of exponent e has p(e) = 16 or q, or f(e), fractional bits
+from that operand, and each
 real product is aligned to the sum's format on its own before it is added.
 ``align(P, Fp, F)`` is ``P >> (Fp - F)`` when Fp > F and ``P << (F - Fp)``
 otherwise. Each real product is formed from the stored significands as they
@@ -249,12 +266,17 @@ Forgetting and the matrix guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tap is *held* when the real part of its diagonal entry of P, as written
-back, is 4.0 or more (a quarter of the matrix coarse range, a coarse significand
-of 4096 or more). Its scale is s_i = 1 when held and
-``LAMBDA_ISQRT`` (lambda^-1/2) otherwise. Pass n scales with the flags that
-pass n-2 wrote, so that the scaled regressor u''(n+1) can be formed during
-pass n-1. The initialising pass and a pass that reinitialises P write the
-flags of the initial matrix (every used tap when S0 is 4.0 or more, none
+back, is H or more. H is 16 lambda^4 less a margin, taken from LAMBDA's top
+eight bits and counted in units of 2^-13::
+
+    s = floor(LAMBDA[15:8]^2 / 256)
+    H = max(2 s^2 - 256, 0)
+
+H is 15.23 at lambda 0.99, 10.3 at 0.9 and 0.97 at 0.5. Its scale is s_i = 1
+when held and ``LAMBDA_ISQRT`` (lambda^-1/2) otherwise. Pass n scales with the
+flags that pass n-2 wrote, so that the scaled regressor u''(n+1) can be formed
+during pass n-1. The initialising pass and a pass that reinitialises P write
+the flags of the initial matrix (every used tap when S0 is H or more, none
 otherwise), and the two passes after it both scale with them. Entry (i, j) is
 scaled by f_ij::
 
@@ -263,60 +285,88 @@ scaled by f_ij::
            1.0           when both are held
 
 This is the congruence S P S with S = diag(s), so P stays positive definite,
-and the taps that are not held keep the programmed forgetting. A branch that
-fades out no longer freezes the forgetting of the other taps. A tap whose
-direction carries little signal is held too, on a healthy channel as well
-(six of the twelve feedforward taps on average on the workload case, run
-record r27), so HELD shows a faded
-branch only among other held taps.
+and the taps that are not held keep the programmed forgetting. The hold keeps
+a diagonal entry inside the matrix range. A tap whose direction carries no
+signal (a faded branch) grows its diagonal by 1/lambda a pass until it holds,
+and then keeps it. Taps of arrivals one or two symbols apart have diagonals
+well above 4 on a healthy channel, and they must keep forgetting, so at
+lambda 0.99 and above the limit sits close to the end of the range. A limit
+of 4.0 lost six of 1,500 random channels at lambda 0.99 (case
+closearrivals). At lambda 0.8 and below a limit that high lost strong,
+clipped QPSK channels that a limit of 4.0 kept, and 16 lambda^4 keeps both
+(run record r31).
+
+Because the flags act two passes late, an entry below H can still be scaled
+by 1/lambda twice before its tap holds. In those two passes a diagonal entry
+grows at most to lambda^-2 times its value plus 21 units of 2^-10 (two loads
+of a step of range 3 and four roundings of at most half a step, scaled at
+lambda 0.5), which is about 0.021. H is at most 16 lambda^4 - 1/32, so
+lambda^-2 H is below 16 lambda^2 - 1/32, and the entry stays below
+16 - 1/32 + 0.021, inside the range, for every lambda from 0.5 up. Taking
+LAMBDA's top bits and flooring the square only lower H.
 
 Each pass also loads the diagonal of every tap that is not held (by the same
-flags) with 2^-11 before rounding. The rounding of a pass can move P's
-smallest eigenvalue by about a coarse step, and without the load that
-eigenvalue can drift below zero within about 100 passes on channels whose
-arrivals span 30 symbols. The load keeps it above the rounding, and a held tap
-takes none, so a dead tap's diagonal does not creep up to the end of the range.
-The load adds a little misadjustment and does not bias the taps.
+flags) before rounding, with one rounding step of the range of the entry as
+read: 2^-16, 2^-13, 2^-11 or 2^-9. The rounding of a pass can move P's
+smallest eigenvalue by about a step, and without the load that eigenvalue
+drifts below zero within about 100 passes on channels whose arrivals span 30
+symbols. A held tap takes none, so a dead tap's diagonal stays at the limit.
+The load also shortens the memory in the strongest directions, so a larger
+load costs decisions on some channels. With a whole step, random channel 856
+at lambda 0.997 makes 187 wrong decisions of 1,100 where a floating-point RLS
+makes none, and with a quarter step it makes none. A quarter step lets the
+guard reinitialise P on many more channels at lambda 0.999, and a whole step
+is kept (run record r31).
 
-At lambda 0.997 and above the smallest eigenvalue, about (1 - lambda) / r_max
-for the largest eigenvalue r_max of the regressor's correlation, comes down to
-the coarse step itself, and the guard reinitialises P every 120 to 140 passes
-on the workload channel (case slowforget, lambda 0.999: two reinitialisations
-in 300 decisions, every decision right).
+The guard sees only u^H P u < 0 for the regressor of the pass, so P can be
+indefinite for many passes before it fires. On the random channels of run
+record r31 it fired once, on one channel of 1,500 at lambda 0.999 whose
+decisions all stayed right, and never at 0.99, 0.995 or 0.997. It fires
+when the three lambda fields disagree, for example with LAMBDA_INV and
+LAMBDA_ISQRT written for lambda 0.8 while LAMBDA stays at 0.99. H then
+follows the 0.99, the diagonal of a weak direction grows past the end of the
+range, and the guard reinitialises P about every ten passes (case guard). It
+can also fire after a LAMBDA change during tracking, because an entry just
+below the old limit is scaled by the new 1/lambda for two passes before its
+tap holds.
 
 Matrix pass
 ~~~~~~~~~~~
 
 Pass n reads P(n-1) and writes P(n). With u''_j = rnd(u_j(n+1) * s_j, 16)
-(14 bits)::
+(14 bits), formed during pass n-1 with the flags of pass n-2 and the
+``LAMBDA_ISQRT`` of pass n-1, so a new LAMBDA_ISQRT reaches u'' one pass after
+it reaches pi and the matrix::
 
     v_i     = sum over j of align(P_ij * u''_j, 11 + p, 20)       (P_ji = conj P_ij)
     c       = dfx(sum_j align(conj(pi_j) * u''_j, 11 + p, 20), 20)    (q = 4)
     t_i     = v_i - align(k_i * c, p + p', 20)
     pi_i(n+1) = scale(dfx(t_i, 20), s_i)
     acc_ij  = align(P_ij, p, 24) - align(k_i * conj(pi_j), p + p', 24) + load_ij
-    P_ij(n) = scale(dfx(acc_ij, 24), f_ij)
+    P_ij(n) = scale(mdfx(acc_ij, 24), f_ij)
 
-load_ij is 2^13 (2^-11) in the real part of a diagonal entry whose tap is not
-held, and 0 otherwise. ``scale(a, f)`` is ``dfx(X_a * f, p(e_a) + 16)`` for each
-part. Matrix entries are converted and scaled in matrix DFX, and pi in DFX. For
-a diagonal entry the imaginary part is written as 0 (e = 0). An entry in the
-row or column of an unused tap is written as 0.
+load_ij is added to the real part of a diagonal entry whose tap is not held,
+2^(24 - f) for the range f of P_ii as read, and is 0 otherwise. ``scale(a,
+f)`` is ``mdfx(X_a * f, p(e_a) + 16)`` for a matrix part and the same with
+``dfx`` for pi. For a diagonal entry the imaginary part is written as 0
+(e = 0). An entry in the row or column of an unused tap is written as 0.
 
 When ``guard`` is set the pass writes the initial matrix instead, and
 ``pi_i(n+1) = dfx(S0 * u_i(n+1), 19)``, so that pi matches the new P. The
-initial matrix has the matrix DFX value S0 on the diagonal of every used tap
-(coarse significand 4 S0) and 0 elsewhere, where S0 is ``INIT_SCALE`` taken as
-at most 0x0FFF (15.996). The reinitialisation count is incremented.
+initial matrix has S0 on the diagonal of every used tap (exponent 3 and
+significand 2 S0, with S0 in units of 2^-8) and 0 elsewhere, where S0 is
+``INIT_SCALE`` taken as at most 0x0FFF (15.996). It is written in range 3
+whatever S0 is, so the first pass after it loads 2^-9. The reinitialisation
+count is incremented.
 
-With these formats the guard is rare at lambda 0.99, and no case at that
-setting reinitialises P, fullscale and widesums included. On the workload
+No case of the bench but guard reinitialises P, fullscale, widesums and
+slowforget (lambda 0.999) included. On the workload
 case (16-QAM, three arrivals on each branch, 30 dB SNR) the bit-true model
-makes every decision right, and the error power after training is -38.0 dB
+makes every decision right, and the error power after training is -37.9 dB
 against -38.2 dB for a floating-point RLS on the same samples. On the
 threearrivals case (three arrivals a branch spread over 31 symbols, 1,100
 tracking decisions) it makes 4 wrong decisions, as does the floating-point
-RLS (run record r27).
+RLS (run records r27 and r31).
 
 Before symbol 0 an initialising pass does the same: w = 0, P = initial matrix,
 pi(0) = dfx(S0 * u(0), 19), and no counts change.

@@ -57,8 +57,8 @@ def float_wrong(samples, training, config, symbols, decisions):
 
 
 def run_channel(arguments):
-    index, decisions = arguments
-    config = dm.Config(mod=dm.QAM16)
+    index, decisions, lam = arguments
+    config = dm.config_for_lambda(lam, mod=dm.QAM16)
     symbols, _, samples = gen_cases.track(config, random_channel(index), decisions,
                                           seed=index + 1)
     training = dm.run_training(samples, config, decisions)
@@ -72,18 +72,32 @@ def main():
     parser.add_argument("--channels", type=int, default=60)
     parser.add_argument("--decisions", type=int, default=1100)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--lambda", dest="lam", type=float, default=0.99,
+                        help="forgetting factor; the three lambda fields are derived from it")
+    parser.add_argument("--summary", action="store_true",
+                        help="print only the channels where the two differ, and the totals")
     arguments = parser.parse_args()
     with Pool(arguments.jobs) as pool:
-        results = pool.map(run_channel, [(index, arguments.decisions)
+        results = pool.map(run_channel, [(index, arguments.decisions, arguments.lam)
                                          for index in range(arguments.channels)])
     limit = arguments.decisions // 100
+    config = dm.config_for_lambda(arguments.lam)
+    print(f"lambda {arguments.lam} (LAMBDA 0x{config.lam:04X}, LAMBDA_INV 0x{config.lam_inv:05X}, "
+          f"LAMBDA_ISQRT 0x{config.lam_isqrt:05X}), {arguments.decisions} decisions a channel")
     print("channel  wrong  reinitialisations  float RLS wrong")
     for index, fixed, reinits, floating in results:
-        print(f"{index:7d}  {fixed:5d}  {reinits:17d}  {floating:15d}")
+        if not arguments.summary or (fixed > limit) != (floating > limit) or reinits:
+            print(f"{index:7d}  {fixed:5d}  {reinits:17d}  {floating:15d}")
     equalized = [r for r in results if r[3] <= limit]
+    misses = [r for r in equalized if r[1] > limit]
     print(f"float RLS within 1% on {len(equalized)} of {len(results)} channels; bit-true model "
-          f"within 1% on {sum(r[1] <= limit for r in equalized)} of those; "
-          f"reinitialisations {sum(r[2] for r in results)}")
+          f"within 1% on {len(equalized) - len(misses)} of those; "
+          f"reinitialisations {sum(r[2] for r in results)} on "
+          f"{sum(r[2] > 0 for r in results)} channels")
+    if misses:
+        worst = max(misses, key=lambda r: r[1])
+        print(f"misses: {len(misses)}, the worst channel {worst[0]} with {worst[1]} wrong "
+              f"against {worst[3]}")
 
 
 if __name__ == "__main__":

@@ -11,19 +11,25 @@ TAPS = 16
 QPSK = 0
 QAM16 = 1
 
-# Fractional bits of a DFX part by its exponent: pi and k use COARSE in the
-# coarse range, c C_COARSE and matrix entries MATRIX_COARSE
+# Fractional bits of a DFX part by its exponent: pi, k and c use FINE in the fine
+# range and COARSE or C_COARSE in the coarse range
 FINE = 16
 COARSE = 8
 C_COARSE = 4
-MATRIX_COARSE = 10
 
-# Diagonal load of a tap that is not held, at 24 fractional bits (2^-11)
-DIAGONAL_LOAD = 1 << 13
+# Matrix parts have a 2-bit exponent and a 14-bit significand, with these fractional
+# bits for exponents 0 to 3 (ranges 0.125, 1, 4 and 16)
+MATRIX_RANGES = (16, 13, 11, 9)
+MATRIX_SIGNIFICAND = 14
+MATRIX_TOP = MATRIX_RANGES[-1]
 
-# Largest INIT_SCALE that the coarse matrix range holds (15.996)
+# The hold limit is 16 lambda^4 less this margin, in units of 2^-13
+HOLD_MARGIN = 256
+
+# Largest INIT_SCALE that the matrix's top range holds (15.996)
 INIT_SCALE_MAX = 0x0FFF
 ZERO_DFX = (0, FINE)
+ZERO_MATRIX = (0, MATRIX_RANGES[0])
 ONE = 1 << 16
 
 # Register map
@@ -140,6 +146,37 @@ def dfx(wide, frac, coarse=COARSE):
 def dfx_scale(part, factor, coarse=COARSE):
     significand, frac = part
     return dfx(significand * factor, frac + 16, coarse)
+
+
+def matrix_dfx(wide, frac):
+    """Matrix part from a wide integer: the finest range that holds rnd(W, F - f)."""
+    high = (1 << (MATRIX_SIGNIFICAND - 1)) - 1
+    low = -(1 << (MATRIX_SIGNIFICAND - 1))
+    for range_frac in MATRIX_RANGES:
+        significand = rnd(wide, frac - range_frac)
+        if low <= significand <= high:
+            return (significand, range_frac)
+    return (sat(significand, MATRIX_SIGNIFICAND), MATRIX_TOP)
+
+
+def matrix_scale(part, factor):
+    significand, frac = part
+    return matrix_dfx(significand * factor, frac + 16)
+
+
+def matrix_part_word(part):
+    significand, frac = part
+    exponent = MATRIX_RANGES.index(frac)
+    return (exponent << MATRIX_SIGNIFICAND) | (significand & ((1 << MATRIX_SIGNIFICAND) - 1))
+
+
+def matrix_part_from_word(word):
+    return (to_signed(word, MATRIX_SIGNIFICAND), MATRIX_RANGES[(word >> MATRIX_SIGNIFICAND) & 3])
+
+
+def diagonal_load(frac):
+    """The rounding step of a matrix part with `frac` fractional bits, at 24."""
+    return 1 << (24 - frac)
 
 
 def dfx_word(part):
@@ -271,13 +308,22 @@ def decision_word(first, mod, bits, soft):
 
 # Symbol loop
 
+def hold_limit(lam):
+    """Diagonal value from which a tap is held, in units of 2^-13: 16 lambda^4 from the
+    top eight bits of LAMBDA, squared twice with the square cut to eight bits, less
+    HOLD_MARGIN."""
+    top = lam >> 8
+    square = (top * top) >> 8
+    return max(2 * square * square - HOLD_MARGIN, 0)
+
+
 class SymbolLoop:
     """Taps, matrix and gain state of one training, updated one pass at a time."""
 
     def __init__(self, used):
         self.used = list(used)
         self.weights = [(0, 0)] * TAPS
-        self.matrix = [[(ZERO_DFX, ZERO_DFX)] * TAPS for _ in range(TAPS)]
+        self.matrix = [[(ZERO_MATRIX, ZERO_MATRIX)] * TAPS for _ in range(TAPS)]
         self.pi = [(ZERO_DFX, ZERO_DFX)] * TAPS
         self.gain = [(ZERO_DFX, ZERO_DFX)] * TAPS
         # held flags written by pass n-1 and by pass n-2, as bit masks
@@ -289,17 +335,18 @@ class SymbolLoop:
     def initial_matrix(self, init_scale):
         for i in range(TAPS):
             for j in range(i, TAPS):
-                self.matrix[i][j] = (ZERO_DFX, ZERO_DFX)
+                self.matrix[i][j] = (ZERO_MATRIX, ZERO_MATRIX)
             if self.used[i]:
-                self.matrix[i][i] = ((min(init_scale, INIT_SCALE_MAX) << 2, MATRIX_COARSE), ZERO_DFX)
+                self.matrix[i][i] = ((min(init_scale, INIT_SCALE_MAX) << 1, MATRIX_TOP),
+                                     ZERO_MATRIX)
 
     def initial_pi(self, u, init_scale):
         scale = min(init_scale, INIT_SCALE_MAX)
         self.pi = [(dfx(scale * u_i, 19), dfx(scale * u_q, 19)) for u_i, u_q in u]
 
-    def initial_flags(self, init_scale):
-        """Held flags of the initial matrix: every used tap when its diagonal is 4.0 or more."""
-        if min(init_scale, INIT_SCALE_MAX) < 4 << 8:
+    def initial_flags(self, config):
+        """Held flags of the initial matrix: every used tap when S0 reaches the hold limit."""
+        if min(config.init_scale, INIT_SCALE_MAX) << 5 < hold_limit(config.lam):
             return 0
         return sum(1 << i for i in range(TAPS) if self.used[i])
 
@@ -307,7 +354,8 @@ class SymbolLoop:
         self.weights = [(0, 0)] * TAPS
         self.initial_matrix(config.init_scale)
         self.initial_pi(u0, config.init_scale)
-        self.held_before = self.held_last = self.initial_flags(config.init_scale)
+        self.held_before = self.held_last = self.initial_flags(config)
+        self.last_config = config
 
     def filter(self, u):
         acc_i = 0
@@ -361,9 +409,12 @@ class SymbolLoop:
                        for i in range(TAPS)]
         return tap_scale, entry_scale
 
-    def matrix_pass(self, u_next, config):
+    def matrix_pass(self, u_next, config, u_config=None):
         tap_scale, entry_scale = self.scale_factors(config)
-        scaled = [(rnd(u_i * s, 16), rnd(u_q * s, 16)) for (u_i, u_q), s in zip(u_next, tap_scale)]
+
+        # u''(n+1) is formed during the pass before, with that pass's LAMBDA_ISQRT
+        u_scale, _ = self.scale_factors(u_config or config)
+        scaled = [(rnd(u_i * s, 16), rnd(u_q * s, 16)) for (u_i, u_q), s in zip(u_next, u_scale)]
 
         # v = P u'' from the entries as read
         # A conjugate entry reuses the stored significands and applies its sign after
@@ -399,11 +450,12 @@ class SymbolLoop:
 
         # P update and held flags
         held = 0
+        limit = hold_limit(config.lam)
         for i in range(TAPS):
             (k_i, p_i), (k_q, p_q) = self.gain[i]
             for j in range(i, TAPS):
                 if not (self.used[i] and self.used[j]):
-                    self.matrix[i][j] = (ZERO_DFX, ZERO_DFX)
+                    self.matrix[i][j] = (ZERO_MATRIX, ZERO_MATRIX)
                     continue
                 (m_re, f_re), (m_im, f_im) = self.matrix[i][j]
                 (pi_i, q_i), (pi_q, q_q) = self.pi[j]
@@ -412,15 +464,15 @@ class SymbolLoop:
                 acc_im = (align(m_im, f_im, 24)
                           - align(k_q * pi_i, p_q + q_i, 24) + align(k_i * pi_q, p_i + q_q, 24))
                 if j == i and not (self.held_before >> i) & 1:
-                    acc_re += DIAGONAL_LOAD
+                    acc_re += diagonal_load(f_re)
                 factor = entry_scale[i][j]
-                real = dfx_scale(dfx(fits(acc_re, 40), 24, MATRIX_COARSE), factor, MATRIX_COARSE)
+                real = matrix_scale(matrix_dfx(fits(acc_re, 40), 24), factor)
                 if j == i:
-                    self.matrix[i][i] = (real, ZERO_DFX)
-                    if real[0] << (FINE - real[1]) >= 4 << FINE:
+                    self.matrix[i][i] = (real, ZERO_MATRIX)
+                    if real[0] << (24 - real[1]) >= limit << 11:
                         held |= 1 << i
                 else:
-                    imag = dfx_scale(dfx(fits(acc_im, 40), 24, MATRIX_COARSE), factor, MATRIX_COARSE)
+                    imag = matrix_scale(matrix_dfx(fits(acc_im, 40), 24), factor)
                     self.matrix[i][j] = (real, imag)
 
         self.pi = next_pi
@@ -430,7 +482,7 @@ class SymbolLoop:
     def reinitialise(self, u_next, config):
         self.initial_matrix(config.init_scale)
         self.initial_pi(u_next, config.init_scale)
-        self.held_before = self.held_last = self.initial_flags(config.init_scale)
+        self.held_before = self.held_last = self.initial_flags(config)
         self.reinits += 1
 
     def run_pass(self, u, u_next, error, config):
@@ -441,12 +493,13 @@ class SymbolLoop:
             self.guards += 1
             self.reinitialise(u_next, config)
         else:
-            self.matrix_pass(u_next, config)
+            self.matrix_pass(u_next, config, self.last_config)
+        self.last_config = config
         return guard
 
     def matrix_word(self, i, j):
         real, imag = self.matrix[i][j]
-        return (dfx_word(real) << 16) | dfx_word(imag)
+        return (matrix_part_word(real) << 16) | matrix_part_word(imag)
 
 
 # One training and its tracking

@@ -6,11 +6,13 @@ import pathlib
 import numpy as np
 
 import channel
+import channel_sweep
 import dfe_model as dm
 import float_rls
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 SNR_DB = 30
+SWEEP_DECISIONS = 1100
 END_PAIR = (0xFFFFFFFF, 0x00000000)
 WRITE = 0x100
 
@@ -345,12 +347,68 @@ def slowforget(writer):
     wrong = symbol_errors(training, symbols, decisions)
     print(f"slowforget: symbol errors {wrong}, guard events {len(training.guard_symbols)} "
           f"at {training.guard_symbols}")
+    assert training.loop.reinits == 0 and wrong == 0
+    writer.case("slowforget", config, samples, training.decisions[:decisions],
+                register_checks(training), note="workload channel at lambda 0.999")
+
+
+def swept_channel(writer, name, config, index, note):
+    decisions = 300
+
+    # A burst's symbols and noise depend on its length, so the burst is drawn for the
+    # channel sweep's 1,100 decisions and then cut. The case keeps the sweep's decisions.
+    symbols, _, samples = track(config, channel_sweep.random_channel(index), SWEEP_DECISIONS,
+                                seed=index + 1)
+    samples = samples[:dm.samples_needed(decisions)]
+    training = dm.run_training(samples, config, decisions)
+    wrong = symbol_errors(training, symbols, decisions)
+    floating = channel_sweep.float_wrong(samples, training, config, symbols, decisions)
+    print(f"{name}: symbol errors {wrong}, reinitialisations {training.loop.reinits}, "
+          f"float RLS symbol errors {floating}")
+    assert wrong <= decisions // 100 and training.loop.reinits == 0
+    writer.case(name, config, samples, training.decisions[:decisions], register_checks(training),
+                note=note)
+
+
+def closearrivals(writer):
+    # Taps of arrivals one or two symbols apart keep diagonals above 4.0 and must go on
+    # forgetting. Held there, they turn about a quarter of these decisions wrong.
+    swept_channel(writer, "closearrivals", dm.Config(mod=dm.QAM16), 164,
+                  note="16-QAM, random channel 164 with arrivals one and two symbols apart")
+
+
+def slowarrivals(writer):
+    # At lambda 0.999 a matrix step of 2^-10 below 2.0 takes P's smallest eigenvalue below
+    # zero within about 200 passes on this channel.
+    swept_channel(writer, "slowarrivals", dm.config_for_lambda(0.999, mod=dm.QAM16), 34,
+                  note="16-QAM, random channel 34 at lambda 0.999, arrivals over 42 symbols")
+
+
+def guard(writer):
+    decisions = 200
+    config = dm.Config(mod=dm.QAM16)
+    symbols, _, samples = track(config, workload_channel(), decisions, seed=1)
+
+    # LAMBDA_INV and LAMBDA_ISQRT of lambda 0.8 while LAMBDA stays at 0.99. The hold limit
+    # follows LAMBDA, so a weak direction's diagonal grows past the end of the range.
+    events = [
+        (40, dm.REG_LAMBDA_INV, 0x14000),
+        (40, dm.REG_LAMBDA_ISQRT, 0x11E37),
+        (120, dm.REG_LAMBDA_INV, config.lam_inv),
+        (120, dm.REG_LAMBDA_ISQRT, config.lam_isqrt),
+    ]
+    training = dm.run_training(samples, config, decisions, changes=events)
+    wrong = symbol_errors(training, symbols, decisions)
+    print(f"guard: symbol errors {wrong}, guard events {len(training.guard_symbols)} "
+          f"at {training.guard_symbols}")
 
     # The bench's only run through the guard and the reinitialisation
-    assert training.guard_symbols and wrong == 0
-    writer.case("slowforget", config, samples, training.decisions[:decisions],
-                register_checks(training),
-                note="workload channel at lambda 0.999, where the guard reinitialises P")
+    assert training.guard_symbols
+    writer.case("guard", config, samples, training.decisions[:decisions],
+                register_checks(training), events=events,
+                note="LAMBDA_INV and LAMBDA_ISQRT of lambda 0.8 from decision 40 to 120, "
+                     "so the guard fires")
+
 
 def widesums(writer):
     decisions = 100
@@ -413,6 +471,9 @@ GENERATORS = {
     "threearrivals": threearrivals,
     "widesums": widesums,
     "slowforget": slowforget,
+    "closearrivals": closearrivals,
+    "slowarrivals": slowarrivals,
+    "guard": guard,
 }
 
 

@@ -56,12 +56,22 @@ def test_dfx_conversion(wide, frac, expected):
 
 
 @pytest.mark.parametrize("wide, frac, expected", [
-    (16384, 16, (256, dm.MATRIX_COARSE)),
-    ((16383 << 14) + (1 << 13), 24, (16383, dm.MATRIX_COARSE)),
-    (-(1 << 40), 24, (-16384, dm.MATRIX_COARSE)),
+    (8191, 16, (8191, 16)),
+    (-8192, 16, (-8192, 16)),
+    # rnd(8192 << 3 - 4, 3) = 8192 spills into the next range
+    ((8192 << 3) - 5, 19, (8191, 16)),
+    ((8192 << 3) - 4, 19, (1024, 13)),
+    # 1.0 and 4.0 start the next two ranges
+    (1 << 24, 24, (2048, 11)),
+    ((1 << 24) - (1 << 10) - 1, 24, (8191, 13)),
+    (4 << 24, 24, (2048, 9)),
+    (-(4 << 24), 24, (-8192, 11)),
+    # clamps at the ends of the top range
+    ((8191 << 15) + (1 << 14), 24, (8191, 9)),
+    (-(1 << 40), 24, (-8192, 9)),
 ])
 def test_matrix_dfx_conversion(wide, frac, expected):
-    assert dm.dfx(wide, frac, dm.MATRIX_COARSE) == expected
+    assert dm.matrix_dfx(wide, frac) == expected
 
 
 def test_dfx_word_round_trip():
@@ -69,7 +79,11 @@ def test_dfx_word_round_trip():
         assert dm.dfx_from_word(dm.dfx_word(part)) == part
     assert dm.dfx_word((-1, dm.COARSE)) == 0xFFFF
     assert dm.dfx_word((2048, dm.COARSE)) == 0x8800
-    assert dm.dfx_from_word(0x8800, dm.MATRIX_COARSE) == (2048, dm.MATRIX_COARSE)
+    assert dm.dfx_from_word(0x8800, dm.C_COARSE) == (2048, dm.C_COARSE)
+    for part in [(-5, 16), (8191, 13), (-8192, 11), (4096, 9)]:
+        assert dm.matrix_part_from_word(dm.matrix_part_word(part)) == part
+    assert dm.matrix_part_word((-5, 13)) == 0x7FFB
+    assert dm.matrix_part_word((4096, 9)) == 0xD000
 
 
 def test_scale_by_one_keeps_value():
@@ -237,8 +251,8 @@ def test_guard_reinitialises_matrix():
     assert loop.run_pass(u, u, (100, 100), config)
     assert loop.reinits == 1
     assert loop.weights == [(5, -7)] * dm.TAPS
-    assert loop.matrix[0][0] == ((config.init_scale << 2, dm.MATRIX_COARSE), dm.ZERO_DFX)
-    assert loop.matrix[0][1] == (dm.ZERO_DFX, dm.ZERO_DFX)
+    assert loop.matrix[0][0] == ((config.init_scale << 1, dm.MATRIX_TOP), dm.ZERO_MATRIX)
+    assert loop.matrix[0][1] == (dm.ZERO_MATRIX, dm.ZERO_MATRIX)
     assert loop.pi[0] == (dm.dfx(config.init_scale * 1000, 19), dm.dfx(config.init_scale * -500, 19))
 
 
@@ -257,23 +271,62 @@ def test_held_flags_act_two_passes_later():
 def test_initial_scale_is_clamped_below_16():
     loop = dm.SymbolLoop([True] * dm.TAPS)
     loop.initialise([(2047, -2048)] * dm.TAPS, dm.Config(init_scale=0x7FFF))
-    assert loop.matrix[5][5][0] == (0x0FFF << 2, dm.MATRIX_COARSE)
+    assert loop.matrix[5][5][0] == (0x0FFF << 1, dm.MATRIX_TOP)
     assert loop.pi[5] == (dm.dfx(0x0FFF * 2047, 19), dm.dfx(0x0FFF * -2048, 19))
 
 
-def test_held_at_a_quarter_of_the_matrix_range():
+@pytest.mark.parametrize("lam, limit", [(0xFD71, 124744), (0x8000, 7936), (0xFFFF, 128776),
+                                         (0x2000, 0)])
+def test_hold_limit_follows_lambda(lam, limit):
+    assert dm.hold_limit(lam) == limit
+
+
+def test_held_at_the_hold_limit():
     loop = dm.SymbolLoop([True] * dm.TAPS)
     config = dm.Config()
+    limit = dm.hold_limit(config.lam)
     u = [(0, 0)] * dm.TAPS
     loop.initialise(u, config)
-    loop.matrix[0][0] = ((4096, dm.MATRIX_COARSE), dm.ZERO_DFX)
-    loop.matrix[1][1] = ((4000, dm.MATRIX_COARSE), dm.ZERO_DFX)
+    # a step of the top range is 16 units of the limit
+    lowest = -(-limit // 16)
+    loop.matrix[0][0] = ((lowest, dm.MATRIX_TOP), dm.ZERO_MATRIX)
+    loop.matrix[1][1] = ((lowest - 1, dm.MATRIX_TOP), dm.ZERO_MATRIX)
+    loop.matrix[2][2] = ((2048, dm.MATRIX_TOP), dm.ZERO_MATRIX)
+    loop.held_before = 0b111
+    loop.matrix_pass(u, config)
+    # scaled by 1, no load: only the entry at the limit holds, and 4.0 no longer does
+    assert loop.matrix[0][0][0] == (lowest, dm.MATRIX_TOP)
+    assert loop.matrix[1][1][0] == (lowest - 1, dm.MATRIX_TOP)
+    assert loop.held_last & 0b111 == 0b001
+
+
+def test_held_below_the_top_range_at_half_lambda():
+    # at lambda 0.5 the limit is 0.969, inside the range of exponent 1
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    config = dm.Config(lam=0x8000, lam_inv=dm.ONE, lam_isqrt=dm.ONE)
+    u = [(0, 0)] * dm.TAPS
+    loop.initialise(u, config)
+    loop.matrix[0][0] = ((7936, 13), dm.ZERO_MATRIX)
+    loop.matrix[1][1] = ((7935, 13), dm.ZERO_MATRIX)
     loop.held_before = 0b11
     loop.matrix_pass(u, config)
-    # scaled by 1, no load: 4.0 is held, 3.906 is not
-    assert loop.matrix[0][0][0] == (4096, dm.MATRIX_COARSE)
-    assert loop.matrix[1][1][0] == (4000, dm.MATRIX_COARSE)
     assert loop.held_last & 0b11 == 0b01
+
+
+@pytest.mark.parametrize("lam", [0x8000, 0xFF00, 0xFFFF])
+def test_entry_below_the_limit_stays_in_range(lam):
+    # two passes of 1/lambda with the load, before the flags of the first one act
+    config = dm.config_for_lambda(lam / dm.ONE, init_scale=0x0100)
+    loop = dm.SymbolLoop([True] * dm.TAPS)
+    u = [(0, 0)] * dm.TAPS
+    loop.initialise(u, config)
+    limit = dm.hold_limit(config.lam)
+    loop.matrix[0][0] = (dm.matrix_dfx((limit - 1) << 11, 24), dm.ZERO_MATRIX)
+    loop.held_last = loop.held_before = 0
+    loop.matrix_pass(u, config)
+    assert loop.held_last & 1
+    loop.matrix_pass(u, config)
+    assert loop.matrix[0][0][0][0] < 8191
 
 
 def test_diagonal_load_only_where_not_held():
@@ -281,21 +334,23 @@ def test_diagonal_load_only_where_not_held():
     config = dm.Config(lam_inv=dm.ONE, lam_isqrt=dm.ONE)
     u = [(0, 0)] * dm.TAPS
     loop.initialise(u, config)
-    loop.matrix[0][0] = ((1000, dm.FINE), dm.ZERO_DFX)
-    loop.matrix[1][1] = ((1000, dm.FINE), dm.ZERO_DFX)
-    loop.matrix[0][1] = ((1000, dm.FINE), (0, dm.FINE))
-    loop.held_before = 0b10
+    for i, frac in enumerate(dm.MATRIX_RANGES):
+        loop.matrix[i][i] = ((3000, frac), dm.ZERO_MATRIX)
+    loop.matrix[4][4] = ((3000, 13), dm.ZERO_MATRIX)
+    loop.matrix[0][1] = ((2000, 13), dm.ZERO_MATRIX)
+    loop.held_before = 0b10000
     loop.matrix_pass(u, config)
-    # 2^-11 is 32 fine steps; off-diagonal entries get none
-    assert loop.matrix[0][0][0] == (1032, dm.FINE)
-    assert loop.matrix[1][1][0] == (1000, dm.FINE)
-    assert loop.matrix[0][1][0] == (1000, dm.FINE)
+    # a step of each range; off-diagonal entries and held taps get none
+    for i, frac in enumerate(dm.MATRIX_RANGES):
+        assert loop.matrix[i][i][0] == (3001, frac)
+    assert loop.matrix[4][4][0] == (3000, 13)
+    assert loop.matrix[0][1][0] == (2000, 13)
 
 
 def test_t_needs_39_bits():
     # v at its bound (32 products of a full-scale matrix part and u'') and k c at
     # its bound (two products of coarse parts at -64 and -1024) in the same direction
-    v = 32 * dm.align(16384 * 4096, 11 + dm.MATRIX_COARSE, 20)
+    v = 32 * dm.align(8192 * 4096, 11 + dm.MATRIX_TOP, 20)
     kc = 2 * dm.align(16384 * 16384, dm.COARSE + dm.C_COARSE, 20)
     assert v + kc >= 1 << 37
     assert dm.fits(v + kc, 39) == v + kc
@@ -305,9 +360,10 @@ def test_initial_matrix_sets_held_flags():
     used = [True] * dm.TAPS
     used[4] = False
     loop = dm.SymbolLoop(used)
-    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x0400))
+    # the hold limit at the reset lambda is 124744 / 2^13, and 32 S0 is in the same units
+    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x0F3B))
     assert loop.held_last == loop.held_before == 0xFFFF & ~(1 << 4)
-    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x03FF))
+    loop.initialise([(0, 0)] * dm.TAPS, dm.Config(init_scale=0x0F3A))
     assert loop.held_last == loop.held_before == 0
 
 
@@ -346,3 +402,35 @@ def test_three_arrival_channel_stays_equalized(seed):
     training = dm.run_training(samples, config, decisions)
     assert training.loop.reinits == 0
     assert gen_cases.symbol_errors(training, symbols, decisions) <= 11
+
+
+# Channels that the floating-point RLS equalizes, from the random channels of
+# channel_sweep.py: arrivals one symbol apart at the reset lambda, and a slowly
+# forgetting lambda
+@pytest.mark.parametrize("index, lam", [(164, 0.99), (34, 0.999)])
+def test_random_channel_stays_equalized(index, lam):
+    import channel_sweep
+    import gen_cases
+    decisions = 1100
+    config = dm.config_for_lambda(lam, mod=dm.QAM16)
+    symbols, _, samples = gen_cases.track(config, channel_sweep.random_channel(index), decisions,
+                                          seed=index + 1)
+    training = dm.run_training(samples, config, decisions)
+    assert training.loop.reinits == 0
+    assert gen_cases.symbol_errors(training, symbols, decisions) <= decisions // 100
+
+
+def test_scaled_regressor_takes_lambda_of_the_pass_before():
+    # u''(n+1) is formed during pass n-1, so a new LAMBDA_ISQRT reaches it one pass late
+    first = dm.Config()
+    second = dm.Config(lam_inv=0x14000, lam_isqrt=0x11E37)
+    u = [(1000, -500)] * dm.TAPS
+    loops = [dm.SymbolLoop([True] * dm.TAPS) for _ in range(3)]
+    for loop in loops:
+        loop.initialise(u, first)
+    loops[0].run_pass(u, u, (0, 0), second)
+    for loop, u_config in zip(loops[1:], (first, second)):
+        loop.update_gain(u, second)
+        loop.matrix_pass(u, second, u_config)
+    assert loops[0].pi == loops[1].pi
+    assert loops[1].pi != loops[2].pi

@@ -296,6 +296,7 @@ module haarlem_dfe #(
     logic [16:0]  lambda_inv;
     logic [16:0]  lambda_isqrt;
     logic [11:0]  init_scale;
+    logic [16:0]  hold_limit;
     logic [15:0]  used;
     logic         u_load;
     logic [383:0] u_data;
@@ -334,6 +335,7 @@ module haarlem_dfe #(
         .lambda_inv        (lambda_inv),
         .lambda_isqrt      (lambda_isqrt),
         .init_scale        (init_scale),
+        .hold_limit        (hold_limit),
         .threshold         (threshold),
         .status_state      (status_state),
         .status_symbols    (status_symbols),
@@ -428,6 +430,7 @@ module haarlem_dfe #(
         .cfg_lambda       (lambda),
         .cfg_lambda_isqrt (lambda_isqrt),
         .cfg_init_scale   (init_scale),
+        .hold_limit       (hold_limit),
         .used             (used),
         .u_load           (u_load),
         .u_data           (u_data),
@@ -484,6 +487,7 @@ module haarlem_dfe #(
             .cfg_lambda_inv    (lambda_inv),
             .cfg_lambda_isqrt  (lambda_isqrt),
             .cfg_init_scale    (init_scale),
+            .hold_limit        (hold_limit),
             .mat_read_enable   (mat_read_enable),
             .mat_read_address  (mat_read_address),
             .mat_read_data     (mat_read_data),

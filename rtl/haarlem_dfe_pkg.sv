@@ -33,8 +33,8 @@ package haarlem_dfe_pkg;
     endfunction
 
     // DFX word from both roundings of one value, fine = rnd(W, F-16) and coarse = rnd(W, F-8)
-    // (F-10 for a matrix entry, F-4 for c). Callers on a critical path fold the rounding
-    // constant into their own sum and use this.
+    // (F-4 for c). Callers on a critical path fold the rounding constant into their own sum
+    // and use this.
     function automatic logic [15:0] dfx_pick(input logic signed [WIDE-1:0] fine,
                                              input logic signed [WIDE-1:0] coarse);
         logic signed [WIDE-1:0] clamped;
@@ -50,16 +50,55 @@ package haarlem_dfe_pkg;
         return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 8));
     endfunction
 
-    // dfx(W, F) of a matrix entry
+    // Matrix part: 2-bit exponent e and 14-bit significand, X / 2^16, 2^13, 2^11 or 2^9
+    function automatic logic matrix_fits(input logic signed [WIDE-1:0] value);
+        return (value >= -8192) && (value <= 8191);
+    endfunction
+
+    // Matrix word from the four roundings of one value, rnd(W, F-16) to rnd(W, F-9)
+    function automatic logic [15:0] matrix_pick(input logic signed [WIDE-1:0] range0,
+                                                input logic signed [WIDE-1:0] range1,
+                                                input logic signed [WIDE-1:0] range2,
+                                                input logic signed [WIDE-1:0] range3);
+        logic signed [WIDE-1:0] clamped;
+        if (matrix_fits(range0)) begin
+            return {2'd0, range0[13:0]};
+        end
+        if (matrix_fits(range1)) begin
+            return {2'd1, range1[13:0]};
+        end
+        if (matrix_fits(range2)) begin
+            return {2'd2, range2[13:0]};
+        end
+        clamped = saturate(range3, 14);
+        return {2'd3, clamped[13:0]};
+    endfunction
+
+    // dfx(W, F) of a matrix part
     function automatic logic [15:0] to_matrix_dfx(input logic signed [WIDE-1:0] wide,
                                                   input int frac);
-        return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 10));
+        return matrix_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 13),
+                           round_shift(wide, frac - 11), round_shift(wide, frac - 9));
     endfunction
 
     // dfx(W, F) of c = pi^H u''
     function automatic logic [15:0] to_correlation_dfx(input logic signed [WIDE-1:0] wide,
                                                        input int frac);
         return dfx_pick(round_shift(wide, frac - 16), round_shift(wide, frac - 4));
+    endfunction
+
+    // Diagonal value in units of 2^-13 from which a tap is held, 16 lambda^4 less 256, from
+    // lambda^2 cut to eight bits
+    function automatic logic [7:0] lambda_square_of(input logic [15:0] lambda);
+        logic [15:0] square;
+        square = lambda[15:8] * lambda[15:8];
+        return square[15:8];
+    endfunction
+
+    function automatic logic [16:0] hold_limit_of(input logic [7:0] lambda_square);
+        logic [15:0] fourth;
+        fourth = lambda_square * lambda_square;
+        return ({fourth, 1'b0} >= 17'd256) ? {fourth, 1'b0} - 17'd256 : 17'd0;
     endfunction
 
     // Matrix partition over the lanes, entries in row-major order of the upper triangle

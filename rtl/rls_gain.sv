@@ -15,6 +15,7 @@ module rls_gain
     input  logic [15:0]               cfg_lambda,
     input  logic [16:0]               cfg_lambda_isqrt,
     input  logic [11:0]               cfg_init_scale,
+    input  logic [16:0]               hold_limit,
     input  logic [15:0]               used,
     input  logic                      u_load,
     input  logic [383:0]              u_data,
@@ -104,8 +105,8 @@ module rls_gain
     assign all_pass_done = pass_running && (&lane_pass_done);
     assign pass_finished = (state == G_FINISH) && all_pass_done;
 
-    // flags of the initial matrix, every used tap at a diagonal of 4.0 or more
-    assign initial_held = (cfg_init_scale[11:10] != 2'b00) ? used : 16'd0;
+    // flags of the initial matrix, every used tap when S0 reaches the hold limit
+    assign initial_held = ({cfg_init_scale, 5'd0} >= hold_limit) ? used : 16'd0;
 
     always_comb begin
         lane_held = 16'd0;

@@ -32,6 +32,7 @@ module rls_lane
     input  logic [16:0]  cfg_lambda_inv,
     input  logic [16:0]  cfg_lambda_isqrt,
     input  logic [11:0]  cfg_init_scale,
+    input  logic [16:0]  hold_limit,
 
     // matrix RAM
     output logic         mat_read_enable,
@@ -191,13 +192,18 @@ module rls_lane
     logic [3:0]  a_index;
     logic [3:0]  b_index;
     logic [27:0] u_word;
+    logic [31:0] matrix_operand;
     logic [31:0] a_operand;
     logic [31:0] b_operand;
 
     assign a_index = stage[2].row;
     assign b_index = (stage[2].update || !stage[2].second) ? stage[2].col : stage[2].row;
     assign u_word = u_scaled[28*b_index +: 28];
-    assign a_operand = stage[2].update ? k_data[32*a_index +: 32] : mat_read_data;
+
+    // matrix significands widened to the multiplier's 15 bits
+    assign matrix_operand = {1'b0, mat_read_data[29], mat_read_data[29:16],
+                             1'b0, mat_read_data[13], mat_read_data[13:0]};
+    assign a_operand = stage[2].update ? k_data[32*a_index +: 32] : matrix_operand;
 
     always_comb begin
         if (stage[2].update) begin
@@ -207,60 +213,81 @@ module rls_lane
         end
     end
 
+    // Alignment codes, see lane_multiplier: the matrix part's exponent in the v phase, and
+    // the count of coarse exponents of k and pi in the update phase
+    logic [2:0] align_ii;
+    logic [2:0] align_qq;
+    logic [2:0] align_iq;
+    logic [2:0] align_qi;
+
+    function automatic logic [2:0] update_code(input logic coarse_a, input logic coarse_b);
+        return {1'b1, coarse_a && coarse_b, coarse_a != coarse_b};
+    endfunction
+
+    always_comb begin
+        if (stage[2].update) begin
+            align_ii = update_code(a_operand[31], b_operand[31]);
+            align_qq = update_code(a_operand[15], b_operand[15]);
+            align_iq = update_code(a_operand[31], b_operand[15]);
+            align_qi = update_code(a_operand[15], b_operand[31]);
+        end else begin
+            align_ii = {1'b0, mat_read_data[31:30]};
+            align_qq = {1'b0, mat_read_data[15:14]};
+            align_iq = {1'b0, mat_read_data[31:30]};
+            align_qi = {1'b0, mat_read_data[15:14]};
+        end
+    end
+
     // Complex multiplier
 
-    logic signed [29:0] product_ii;
-    logic signed [29:0] product_qq;
-    logic signed [29:0] product_iq;
-    logic signed [29:0] product_qi;
+    logic signed [39:0] product_ii;
+    logic signed [39:0] product_qq;
+    logic signed [39:0] product_iq;
+    logic signed [39:0] product_qi;
 
-    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_ii (
+    lane_multiplier u_mult_ii (
         .clk     (lane_clk),
         .a       (a_operand[30:16]),
         .b       (b_operand[30:16]),
+        .align   (align_ii),
         .product (product_ii)
     );
 
-    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_qq (
+    lane_multiplier u_mult_qq (
         .clk     (lane_clk),
         .a       (a_operand[14:0]),
         .b       (b_operand[14:0]),
+        .align   (align_qq),
         .product (product_qq)
     );
 
-    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_iq (
+    lane_multiplier u_mult_iq (
         .clk     (lane_clk),
         .a       (a_operand[30:16]),
         .b       (b_operand[14:0]),
+        .align   (align_iq),
         .product (product_iq)
     );
 
-    pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(15)) u_mult_qi (
+    lane_multiplier u_mult_qi (
         .clk     (lane_clk),
         .a       (a_operand[14:0]),
         .b       (b_operand[30:16]),
+        .align   (align_qi),
         .product (product_qi)
     );
 
-    // exponents and the entry as read, in step with the products
-    logic [3:0]  exponents3;
-    logic [3:0]  exponents4;
-    logic [1:0]  a_coarse5;
+    // the entry as read, in step with the products
     logic [31:0] entry3;
     logic [31:0] entry4;
 
     always_ff @(posedge lane_clk) begin
-        exponents3 <= {a_operand[31], a_operand[15], b_operand[31], b_operand[15]};
-        exponents4 <= exponents3;
-        a_coarse5 <= exponents4[3:2];
         entry3 <= mat_read_data;
         entry4 <= entry3;
     end
 
-    // V contributions
+    // V contributions, the products already at 20 fractional bits
 
-    logic               a_coarse_i;
-    logic               a_coarse_q;
     logic signed [33:0] term_ii;
     logic signed [33:0] term_qq;
     logic signed [33:0] term_iq;
@@ -268,20 +295,10 @@ module rls_lane
     logic signed [33:0] contribution_re;
     logic signed [33:0] contribution_im;
 
-    assign a_coarse_i = a_coarse5[1];
-    assign a_coarse_q = a_coarse5[0];
-
-    function automatic logic signed [33:0] vector_align(input logic signed [29:0] product,
-                                                        input logic coarse);
-        logic signed [33:0] wide;
-        wide = 34'(product);
-        return coarse ? (wide >>> 1) : (wide >>> 7);
-    endfunction
-
-    assign term_ii = vector_align(product_ii, a_coarse_i);
-    assign term_qq = vector_align(product_qq, a_coarse_q);
-    assign term_iq = vector_align(product_iq, a_coarse_i);
-    assign term_qi = vector_align(product_qi, a_coarse_q);
+    assign term_ii = product_ii[33:0];
+    assign term_qq = product_qq[33:0];
+    assign term_iq = product_iq[33:0];
+    assign term_qi = product_qi[33:0];
 
     // P u'' on the first slot of an entry, conj(P) u'' on the second
     always_ff @(posedge lane_clk) begin
@@ -363,79 +380,50 @@ module rls_lane
 
     // Update, rounded to DFX in the same cycle
 
-    // The alignment of each product and of the entry is decoded a stage early,
-    // so that only the sum and the rounding sit in the update cycle.
-    typedef struct packed {
-        logic right;
-        logic left;
-    } shift_t;
-
-    function automatic shift_t update_shift(input logic coarse_a, input logic coarse_b);
-        shift_t shift;
-        shift.right = !coarse_a && !coarse_b;
-        shift.left = coarse_a && coarse_b;
-        return shift;
-    endfunction
-
-    function automatic logic signed [39:0] update_align(input logic signed [29:0] product,
-                                                        input shift_t shift);
-        logic signed [39:0] wide;
-        wide = 40'(product);
-        if (shift.right) begin
-            return wide >>> 8;
-        end
-        if (shift.left) begin
-            return wide <<< 8;
-        end
-        return wide;
-    endfunction
-
+    // The products arrive aligned and the entry is aligned a stage early, so that only
+    // the sum and the rounding sit in the update cycle.
     function automatic logic signed [39:0] entry_align(input logic [15:0] part);
         logic signed [39:0] wide;
-        wide = 40'($signed(part[14:0]));
-        return part[15] ? (wide <<< 14) : (wide <<< 8);
+        wide = 40'($signed(part[13:0]));
+        case (part[15:14])
+            2'd0: return wide <<< 8;
+            2'd1: return wide <<< 11;
+            2'd2: return wide <<< 13;
+            default: return wide <<< 15;
+        endcase
     endfunction
 
-    shift_t             shift_ii;
-    shift_t             shift_qq;
-    shift_t             shift_iq;
-    shift_t             shift_qi;
     logic signed [39:0] diagonal_load;
     logic signed [39:0] entry_re;
     logic signed [39:0] entry_im;
 
-    // The diagonal load (2^13) of a tap that is not held is added to the entry here, a stage
-    // ahead, so that it adds no logic to the update cycle.
-    assign diagonal_load = (stage[4].diag && (stage[4].held_count == 2'd0)) ? 40'sd8192 : 40'sd0;
+    // The diagonal load of a tap that is not held, one rounding step of the entry as read,
+    // is added to the entry here, a stage ahead, so that it adds no logic to the update
+    // cycle.
+    always_comb begin
+        if (!stage[4].diag || (stage[4].held_count != 2'd0)) begin
+            diagonal_load = 40'sd0;
+        end else begin
+            case (entry4[31:30])
+                2'd0: diagonal_load = 40'sd256;
+                2'd1: diagonal_load = 40'sd2048;
+                2'd2: diagonal_load = 40'sd8192;
+                default: diagonal_load = 40'sd32768;
+            endcase
+        end
+    end
 
     always_ff @(posedge lane_clk) begin
-        shift_ii <= update_shift(exponents4[3], exponents4[1]);
-        shift_qq <= update_shift(exponents4[2], exponents4[0]);
-        shift_iq <= update_shift(exponents4[3], exponents4[0]);
-        shift_qi <= update_shift(exponents4[2], exponents4[1]);
         entry_re <= entry_align(entry4[31:16]) + diagonal_load;
         entry_im <= entry_align(entry4[15:0]);
     end
 
-    logic signed [39:0] update_ii;
-    logic signed [39:0] update_qq;
-    logic signed [39:0] update_iq;
-    logic signed [39:0] update_qi;
-    logic signed [39:0] fine_re;
-    logic signed [39:0] fine_im;
-    logic signed [39:0] coarse_re;
-    logic signed [39:0] coarse_im;
     logic [15:0]        rounded_re;
     logic [15:0]        rounded_im;
 
-    assign update_ii = update_align(product_ii, shift_ii);
-    assign update_qq = update_align(product_qq, shift_qq);
-    assign update_iq = update_align(product_iq, shift_iq);
-    assign update_qi = update_align(product_qi, shift_qi);
-
-    // P - k_i conj(pi_j) in carry-save form, so that each DFX range needs one carry
+    // P - k_i conj(pi_j) in carry-save form, so that each matrix range needs one carry
     // propagate adder. The subtrahends enter inverted and their +1 corrections join
-    // the rounding constants (128 fine, 8192 coarse).
+    // the rounding constants (128, 1024, 4096 and 16384 for the four ranges).
     typedef struct packed {
         logic [39:0] sum;
         logic [39:0] carry;
@@ -451,51 +439,50 @@ module rls_lane
         return result;
     endfunction
 
-    // DFX word from the fine and coarse sums, each already holding its rounding constant
-    function automatic logic [15:0] range_pick(input logic [39:0] fine, input logic [39:0] coarse);
-        logic fine_fits;
-        logic coarse_fits;
-        fine_fits = (fine[39:22] == '0) || (fine[39:22] == '1);
-        coarse_fits = (coarse[39:28] == '0) || (coarse[39:28] == '1);
-        if (fine_fits) begin
-            return {1'b0, fine[22:8]};
+    function automatic logic [39:0] rounded_sum(input carry_save_t value, input logic [39:0] constant);
+        carry_save_t rounded;
+        rounded = carry_save(value.sum, value.carry, constant);
+        return rounded.sum + rounded.carry;
+    endfunction
+
+    // Matrix word from the four sums at 24 fractional bits, each already holding its
+    // rounding constant, so the significands are bits 21:8, 24:11, 26:13 and 28:15
+    function automatic logic [15:0] range_pick(input logic [39:0] range0, input logic [39:0] range1,
+                                               input logic [39:0] range2, input logic [39:0] range3);
+        if ((range0[39:21] == '0) || (range0[39:21] == '1)) begin
+            return {2'd0, range0[21:8]};
         end
-        if (coarse_fits) begin
-            return {1'b1, coarse[28:14]};
+        if ((range1[39:24] == '0) || (range1[39:24] == '1)) begin
+            return {2'd1, range1[24:11]};
         end
-        return coarse[39] ? 16'hC000 : 16'hBFFF;
+        if ((range2[39:26] == '0) || (range2[39:26] == '1)) begin
+            return {2'd2, range2[26:13]};
+        end
+        if ((range3[39:28] == '0) || (range3[39:28] == '1)) begin
+            return {2'd3, range3[28:15]};
+        end
+        return range3[39] ? 16'hE000 : 16'hDFFF;
     endfunction
 
     carry_save_t update_re;
     carry_save_t update_im;
-    carry_save_t fine_re_cs;
-    carry_save_t fine_im_cs;
-    carry_save_t coarse_re_cs;
-    carry_save_t coarse_im_cs;
 
-    assign update_re = carry_save(entry_re, ~update_ii, ~update_qq);
-    assign update_im = carry_save(entry_im, ~update_qi, update_iq);
-    assign fine_re_cs = carry_save(update_re.sum, update_re.carry, 40'd130);
-    assign fine_im_cs = carry_save(update_im.sum, update_im.carry, 40'd129);
-    assign coarse_re_cs = carry_save(update_re.sum, update_re.carry, 40'd8194);
-    assign coarse_im_cs = carry_save(update_im.sum, update_im.carry, 40'd8193);
+    assign update_re = carry_save(entry_re, ~product_ii, ~product_qq);
+    assign update_im = carry_save(entry_im, ~product_qi, product_iq);
 
-    assign fine_re = fine_re_cs.sum + fine_re_cs.carry;
-    assign fine_im = fine_im_cs.sum + fine_im_cs.carry;
-    assign coarse_re = coarse_re_cs.sum + coarse_re_cs.carry;
-    assign coarse_im = coarse_im_cs.sum + coarse_im_cs.carry;
-
-    assign rounded_re = range_pick(fine_re, coarse_re);
-    assign rounded_im = range_pick(fine_im, coarse_im);
+    assign rounded_re = range_pick(rounded_sum(update_re, 40'd130), rounded_sum(update_re, 40'd1026),
+                                   rounded_sum(update_re, 40'd4098), rounded_sum(update_re, 40'd16386));
+    assign rounded_im = range_pick(rounded_sum(update_im, 40'd129), rounded_sum(update_im, 40'd1025),
+                                   rounded_sum(update_im, 40'd4097), rounded_sum(update_im, 40'd16385));
 
     // Forgetting scale
 
     logic [16:0]        factor;
     logic signed [32:0] scaled_re;
     logic signed [32:0] scaled_im;
-    logic [1:0]         rounded_coarse6;
-    logic [1:0]         rounded_coarse7;
-    logic [1:0]         rounded_coarse8;
+    logic [3:0]         rounded_exponents6;
+    logic [3:0]         rounded_exponents7;
+    logic [3:0]         rounded_exponents8;
 
     always_comb begin
         case (stage[5].held_count)
@@ -507,32 +494,35 @@ module rls_lane
 
     pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_re (
         .clk     (lane_clk),
-        .a       (rounded_re[14:0]),
+        .a       ({rounded_re[13], rounded_re[13:0]}),
         .b       ({1'b0, factor}),
         .product (scaled_re)
     );
 
     pipelined_multiplier #(.A_WIDTH(15), .B_WIDTH(18)) u_scale_im (
         .clk     (lane_clk),
-        .a       (rounded_im[14:0]),
+        .a       ({rounded_im[13], rounded_im[13:0]}),
         .b       ({1'b0, factor}),
         .product (scaled_im)
     );
 
     always_ff @(posedge lane_clk) begin
-        rounded_coarse6 <= {rounded_re[15], rounded_im[15]};
-        rounded_coarse7 <= rounded_coarse6;
-        rounded_coarse8 <= rounded_coarse7;
+        rounded_exponents6 <= {rounded_re[15:14], rounded_im[15:14]};
+        rounded_exponents7 <= rounded_exponents6;
+        rounded_exponents8 <= rounded_exponents7;
     end
 
     // dfx(X f, p + 16), taken to 32 fractional bits first
     function automatic logic [15:0] scale_round(input logic signed [32:0] product,
-                                                input logic coarse);
+                                                input logic [1:0] exponent);
         logic signed [WIDE-1:0] wide;
         wide = WIDE'(product);
-        if (coarse) begin
-            wide = wide <<< 6;
-        end
+        case (exponent)
+            2'd0: wide = wide;
+            2'd1: wide = wide <<< 3;
+            2'd2: wide = wide <<< 5;
+            default: wide = wide <<< 7;
+        endcase
         return to_matrix_dfx(wide, 32);
     endfunction
 
@@ -544,17 +534,28 @@ module rls_lane
     logic [7:0]  write_count;
     logic        write_slot;
     logic [3:0]  write_row;
+    logic [16:0] diagonal_value;
 
-    assign final_re = scale_round(scaled_re, rounded_coarse8[1]);
-    assign final_im = scale_round(scaled_im, rounded_coarse8[0]);
+    assign final_re = scale_round(scaled_re, rounded_exponents8[3:2]);
+    assign final_im = scale_round(scaled_im, rounded_exponents8[1:0]);
     assign write_slot = stage[8].valid && stage[8].update;
+
+    // the written diagonal in units of 2^-13, for the hold limit
+    always_comb begin
+        case (write_word[31:30])
+            2'd0: diagonal_value = 17'(write_word[28:19]);
+            2'd1: diagonal_value = 17'(write_word[28:16]);
+            2'd2: diagonal_value = {2'b00, write_word[28:16], 2'b00};
+            default: diagonal_value = {write_word[28:16], 4'b0000};
+        endcase
+    end
     assign write_row = stage[8].row;
 
     always_comb begin
         if (stage[8].zero) begin
             write_word = 32'd0;
         end else if (reinit) begin
-            write_word = stage[8].diag ? {2'b10, cfg_init_scale, 2'b00, 16'd0} : 32'd0;
+            write_word = stage[8].diag ? {2'b11, 1'b0, cfg_init_scale, 1'b0, 16'd0} : 32'd0;
         end else if (stage[8].diag) begin
             write_word = {final_re, 16'd0};
         end else begin
@@ -600,9 +601,9 @@ module rls_lane
             if (write_slot && stage[8].last) begin
                 pass_done <= 1'b1;
             end
-            // diagonal written as 4.0 or more
-            if (write_slot && stage[8].diag && !reinit && write_word[31]
-                && !write_word[30] && (write_word[29:28] != 2'b00)) begin
+            // diagonal written at the hold limit or above
+            if (write_slot && stage[8].diag && !stage[8].zero && !reinit && !write_word[29]
+                && (diagonal_value >= hold_limit)) begin
                 held_flags[write_row] <= 1'b1;
             end
         end

@@ -3,7 +3,9 @@
 // pass, the 63 training symbols replayed from the history banks, and decision-directed
 // tracking. Inside each pass it starts the filter once k arrives, takes the decision,
 // assembles the next regressor from three history reads per branch and loads it.
-module symbol_sequencer (
+module symbol_sequencer
+    import haarlem_dfe_pkg::*;
+(
     input  logic         clk,
     input  logic         rst_n,
 
@@ -24,6 +26,7 @@ module symbol_sequencer (
     output logic [16:0]  lambda_inv,
     output logic [16:0]  lambda_isqrt,
     output logic [11:0]  init_scale,
+    output logic [16:0]  hold_limit,
     output logic [31:0]  threshold,
 
     // Status
@@ -427,6 +430,20 @@ module symbol_sequencer (
             threshold <= cfg_threshold;
         end else if (cfg_update) begin
             cfg_pending <= 1'b1;
+        end
+    end
+
+    // Hold limit, two registered steps from the active LAMBDA. A pass first uses it at its
+    // first write-back or at its end, many cycles after a new LAMBDA is taken.
+    logic [7:0] lambda_square;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lambda_square <= 8'hFA;
+            hold_limit <= 17'h1E748;
+        end else begin
+            lambda_square <= lambda_square_of(lambda);
+            hold_limit <= hold_limit_of(lambda_square);
         end
     end
 

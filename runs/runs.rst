@@ -68,6 +68,8 @@ s29   synthesis (4 scripts) n/a       n/a        n/a      n/a        n/a    1.35
 r29   make signoff, stopped -0.005    -0.005     n/a      0          0      1.86    r29_make_signoff.rst
 r30   fix stage, sign-off   +0.150    0          +0.071   0          0      1.86    r29_make_signoff.rst
 r30e  ECO in r30, sign-off  +0.148    0          +0.051   0          0      1.86    r29_make_signoff.rst
+r31   model, bench, RTL     n/a       n/a        n/a      n/a        n/a    n/a     r31_rls_arithmetic.rst
+s34   synthesis only        +1.05     0          n/a      n/a        n/a    1.38    r31_rls_arithmetic.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -146,3 +148,8 @@ r29's stages up to the repair with the setup fix stage, the final stage and
 the sign-off steps at commit e793a48; its row gives its sign-off's figures
 (hold at the fast corner), and r30e the ECO revision that it built, with its
 own sign-off's figures.
+r31 is the RLS arithmetic changed again in the model, the RTL and the bench
+(four matrix ranges, a hold limit of 16 lambda^4 and a load of one step),
+with function checks and channel sweeps. s34 is that RTL synthesized at the
+present commit's inputs and timed on the netlist alone (no wires, ideal
+clocks); its area is yosys's cell area.

@@ -653,6 +653,28 @@ module haarlem_dfe_tb;
     end
   endtask
 
+  // Channels that need the hold limit and the fine matrix step, then a run through the guard,
+  // each started from the stalled loop of the one before
+  task automatic test_channels();
+    string names[3] = '{"closearrivals", "slowarrivals", "guard"};
+    bit    with_events[3] = '{1'b0, 1'b0, 1'b1};
+
+    foreach (names[i]) begin
+      if (i == 0) begin
+        run_case(names[i], with_events[i]);
+      end else begin
+        begin_case(names[i], 1'b1, with_events[i]);
+        wait_accepted(1);
+        if (leftovers != 2)
+          fail($sformatf("%s: %0d decisions of the earlier training came out after START, expected the 2 held",
+                         names[i], leftovers));
+        if (with_events[i])
+          run_events();
+        end_case();
+      end
+    end
+  endtask
+
   task automatic test_rotations();
     for (int r = 0; r < 4; r++) begin
       if (r == 0) begin
@@ -1424,6 +1446,7 @@ module haarlem_dfe_tb;
       "fullscale":    run_case(case_name_or("fullscale"));
       "fourarrivals": run_case(case_name_or("fourarrivals"));
       "arithmetic":   test_arithmetic();
+      "channels":     test_channels();
       "modchange":    run_case(case_name_or("modchange"), 1'b1);
       "retrain":      run_case(case_name_or("retrain"), 1'b1);
       "starve":       test_starve();
