@@ -431,9 +431,12 @@ cycle   event
 <= 144  pass n+1 starts
 ======= ======================================================================
 
-The 13 cycles after the last slot cover the multiplier, accumulate and scale
-stages and the write into port B. A pass starts only after the previous pass's
-last write-back, because the two-port RAM has no read-write conflict handling.
+The cycles after the last slot cover the multiplier, accumulate and scale
+stages, the write into port B and the comparison of the last diagonal with
+the hold limit, which takes the cycle after its write. A pass starts only
+after the previous pass's last write-back, because the two-port RAM has no
+read-write conflict handling. At two lanes the bench measures 208 cycles a
+symbol.
 
 Throughput
 ~~~~~~~~~~

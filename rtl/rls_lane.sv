@@ -535,18 +535,22 @@ module rls_lane
     logic        write_slot;
     logic [3:0]  write_row;
     logic [16:0] diagonal_value;
+    logic        diagonal_written;
+    logic [3:0]  diagonal_row;
+    logic        last_written;
 
     assign final_re = scale_round(scaled_re, rounded_exponents8[3:2]);
     assign final_im = scale_round(scaled_im, rounded_exponents8[1:0]);
     assign write_slot = stage[8].valid && stage[8].update;
 
-    // the written diagonal in units of 2^-13, for the hold limit
+    // The written diagonal in units of 2^-13, compared with the hold limit from the write
+    // register a cycle later. The pass ends a cycle later too, so its flags are complete.
     always_comb begin
-        case (write_word[31:30])
-            2'd0: diagonal_value = 17'(write_word[28:19]);
-            2'd1: diagonal_value = 17'(write_word[28:16]);
-            2'd2: diagonal_value = {2'b00, write_word[28:16], 2'b00};
-            default: diagonal_value = {write_word[28:16], 4'b0000};
+        case (mat_write_data[31:30])
+            2'd0: diagonal_value = 17'(mat_write_data[28:19]);
+            2'd1: diagonal_value = 17'(mat_write_data[28:16]);
+            2'd2: diagonal_value = {2'b00, mat_write_data[28:16], 2'b00};
+            default: diagonal_value = {mat_write_data[28:16], 4'b0000};
         endcase
     end
     assign write_row = stage[8].row;
@@ -565,6 +569,7 @@ module rls_lane
 
     always_ff @(posedge lane_clk) begin
         mat_write_data <= write_word;
+        diagonal_row <= write_row;
     end
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -590,21 +595,26 @@ module rls_lane
             v_done <= 1'b0;
             pass_done <= 1'b0;
             held_flags <= 16'd0;
+            diagonal_written <= 1'b0;
+            last_written <= 1'b0;
         end else if (pass_go) begin
             v_done <= pass_reinit;
             pass_done <= 1'b0;
             held_flags <= 16'd0;
+            diagonal_written <= 1'b0;
+            last_written <= 1'b0;
         end else begin
             if (accumulate && stage[6].last) begin
                 v_done <= 1'b1;
             end
-            if (write_slot && stage[8].last) begin
+            diagonal_written <= write_slot && stage[8].diag && !stage[8].zero && !reinit;
+            last_written <= write_slot && stage[8].last;
+            if (last_written) begin
                 pass_done <= 1'b1;
             end
             // diagonal written at the hold limit or above
-            if (write_slot && stage[8].diag && !stage[8].zero && !reinit && !write_word[29]
-                && (diagonal_value >= hold_limit)) begin
-                held_flags[write_row] <= 1'b1;
+            if (diagonal_written && !mat_write_data[29] && (diagonal_value >= hold_limit)) begin
+                held_flags[diagonal_row] <= 1'b1;
             end
         end
     end

@@ -113,7 +113,7 @@ channels at 1,100 decisions, the ranges, the hold limit at three values of
 LAMBDA, the load and the u'' timing.
 
 ``signoff run signoff/haarlem_dfe.toml --only lock,design,bench,coverage,mutants``
-on the present tree: design 14 of 14, bench 16 of 16 (207 cycles a
+on commit 61984e2: design 14 of 14, bench 16 of 16 (207 cycles a
 symbol), coverage 98.9% of lines and 98.2% of branches, and mutants 27 of
 30 and 16 of 20, all passing. The survivors are 14, 21 and 22 of the whole
 draw and 92, 100, 103 and 105 of the control draw. 22 is the former 21 (lane
@@ -123,6 +123,15 @@ run record r19 proved, and no proof was run for this draw.
 
 RTL and timing
 --------------
+
+The placement of ``make signoff`` at commit 61984e2 (run r32) missed setup
+by 0.420 ns after its repair, on 32 endpoints, the lanes' held flags. The
+written diagonal went through the scale's rounding, the range pick and the
+17-bit compare with the hold limit in one cycle. The compare now reads the
+write register in the next cycle, and a lane reports the end of its pass a
+cycle later, so that the last diagonal's flag is in before the gain unit
+takes the flags. A symbol takes 208 cycles instead of 207, and the bench
+passes unchanged.
 
 The lanes take the four ranges in their update cycle with four rounding
 adders a part. Timed on the synthesized netlist alone (slow corner, no wires,
