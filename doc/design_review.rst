@@ -233,9 +233,12 @@ B4           The guard case mismatched from decision 56: after a    medium   The
              LAMBDA_ISQRT write the RTL scaled u''(n+1) with the             RTL: u''(n+1) is formed in pass n-1 with that  the timing
              old value for one pass and the model with the new               pass's LAMBDA_ISQRT
 B5           The four-range pick put the lanes' update cycle at     medium   Each lane product is aligned in the            synthesis-only timing in run record r31
-             6.49 ns and the v contribution at 7.21 ns on the                multiplier's product stage                     (worst 5.80 ns)
-             synthesized netlist (slow corner, no wires), against            (``lane_multiplier``), and the hold limit is
-             5.43 and 5.23 ns before                                         formed in two registered steps
+             6.49 ns and the v contribution at 7.21 ns on the                multiplier's product stage                     (worst 5.80 ns); placement of run r32
+             synthesized netlist (slow corner, no wires), against            (``lane_multiplier``), the hold limit is       (held flags -0.420 ns before the last
+             5.43 and 5.23 ns before                                         formed in two registered steps, and a written  change) and r33
+                                                                             diagonal is compared with the limit a cycle
+                                                                             after its write, so a pass ends a cycle later
+                                                                             (208 cycles a symbol)
 G1           First review of an earlier version (a 1-bit exponent   high     Replaced by B2's four ranges                   sweeps of run record r31
              with steps of 2^-13 below 2.0): at lambda 0.999 the
              guard still reinitialised P on 190 channels and 16

@@ -115,10 +115,11 @@ LAMBDA, the load and the u'' timing.
 ``signoff run signoff/haarlem_dfe.toml --only lock,design,bench,coverage,mutants``
 on commit 61984e2: design 14 of 14, bench 16 of 16 (207 cycles a
 symbol), coverage 98.9% of lines and 98.2% of branches, and mutants 27 of
-30 and 16 of 20, all passing. The survivors are 14, 21 and 22 of the whole
-draw and 92, 100, 103 and 105 of the control draw. 22 is the former 21 (lane
-1 reads ``k_data`` outside the vector) and 100 the former 99 (a read on the
-second slot of an entry). The others were not matched to the survivors that
+30 and 16 of 20, all passing. On commit 61806ed (below) the same, at 208
+cycles a symbol. The survivors there are 14, 21 and 22 of the whole draw and
+93, 101, 104 and 106 of the control draw. 22 is the former 21 (lane 1 reads
+``k_data`` outside the vector) and 101 the former 99 (a read on the second
+slot of an entry). The others were not matched to the survivors that
 run record r19 proved, and no proof was run for this draw.
 
 RTL and timing
