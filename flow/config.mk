@@ -120,9 +120,10 @@ REPAIR_SETUP_PASSES ?=
 
 # Routing
 # Placement keeps 0.5 of Metal3 and 0.15 above in reserve. Global routing after
-# the tree and hold repair takes a little more of Metal3, and all of Metal4
-# and Metal5, which stay under 20% used.
-ROUTE_ADJUST_M3    = 0.45
+# the tree and hold repair takes more of Metal3, and all of Metal4 and Metal5,
+# which stay under 20% used. At 0.45 the RTL of run r33 left three gcells
+# overflowed at the west end of the channel between history banks 3 and 2.
+ROUTE_ADJUST_M3    = 0.40
 ROUTE_ADJUST_UPPER = 0.0
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN     = 10
