@@ -156,7 +156,12 @@ pi, both at 5.80 ns, against r30's 5.52 ns.
 Not run
 -------
 
-No layout or sign-off was made of this RTL, so the README's layout figures
-are r30's, of the previous arithmetic. The mutant proofs of
+A variant of the model that also loads a held tap while its diagonal is
+below H + 1/4 (the design review's H1) gave the same sweep figures as the
+present model at lambda 0.99 and 0.999. It is not built.
+
+No sign-off was made of this RTL (run record r33 has its two stopped
+``make signoff`` runs and a trial of the later stages), so the README's
+layout figures are r30's, of the previous arithmetic. The mutant proofs of
 ``tests/mutants`` were not run again. Their patch of mutant 21 and the file
 list of mutant 99 were brought to the new ``rls_lane.sv``.

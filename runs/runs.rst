@@ -70,6 +70,10 @@ r30   fix stage, sign-off   +0.150    0          +0.071   0          0      1.86
 r30e  ECO in r30, sign-off  +0.148    0          +0.051   0          0      1.86    r29_make_signoff.rst
 r31   model, bench, RTL     n/a       n/a        n/a      n/a        n/a    n/a     r31_rls_arithmetic.rst
 s34   synthesis only        +1.05     0          n/a      n/a        n/a    1.38    r31_rls_arithmetic.rst
+r32   make signoff, stopped -0.420    -9.3       n/a      n/a        n/a    n/a     r33_make_signoff.rst
+t33   placement trial       +0.033    0          n/a      n/a        n/a    n/a     r33_make_signoff.rst
+r33   make signoff, stopped +0.001    0          +0.060   3          n/a    n/a     r33_make_signoff.rst
+t34   route and repair      -0.254    -1.035     n/a      0          0      n/a     r33_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -153,3 +157,11 @@ r31 is the RLS arithmetic changed again in the model, the RTL and the bench
 with function checks and channel sweeps. s34 is that RTL synthesized at the
 present commit's inputs and timed on the netlist alone (no wires, ideal
 clocks); its area is yosys's cell area.
+r32 is ``make signoff`` from a clean clone at commit 61984e2, stopped in
+the clock-tree stage; its row gives the placement repair's figures. t33 is
+the placement of commit 61806ed alone. r33 is ``make signoff`` from a clean
+clone at 61806ed, stopped by global routing; its row gives the clock-tree
+stage's figures and the overflow. t34 is the clock-tree, route and repair
+stages again on r33's placement with ``ROUTE_ADJUST_M3=0.40``; its row gives
+the repair stage's figures after its setup repair (the flow's own
+estimates), and DRC the detailed router's violations.
