@@ -62,13 +62,20 @@ clock tree, after repair                         +0.001 ns          +0.001 ns
 global route, after hold repair (TNS)            -0.746 ns (-245.6) -0.956 ns (-176.0)
 repair stage, routed block's extraction, before  -0.580 ns          -0.391 ns
 repair stage, after its setup repair             -0.254 ns          +0.001 ns
+fix stage, repaired block's extraction           -0.359 ns          -0.068 ns (r30)
+fix stage, after its sizing                      -0.109 ns          +0.074 ns (r30)
 ================================================ ================== ==================
 
 Before its repair the routed block also missed hold by 0.187 ns at the slow
 corner and 0.087 ns at the fast corner, and eleven pins of one net group
 (``_092228_`` to ``_092245_``) were over the 1.2 ns transition limit, at
 1.47 ns at worst. The setup repair left six endpoints failing, the worst
-``u_correlator.term_i[9]``. The setup fix stage, which sized r30 from
--0.068 to +0.073 ns on the flow's extraction, had not run when this record
-was written, and the trial was stopped there. Whether the fix stage closes
-this block, and what sign-off reads, is open.
+``u_correlator.term_i[9]``. The setup fix stage then added 81 cells and
+resized 159, which left setup at -0.109 ns (TNS -0.408 ns) and hold at
++0.042 ns at the fast corner. It calls no ``repair_design``, so the
+transitions stayed over the limit: fourteen pins up to 1.45 ns, on the
+``_0922xx_`` group, ``place53852`` and the ``corr_rd_data[189]`` register,
+and one fanout of 9 against 8. The trial was stopped in the fix stage's
+incremental route. The block does not close with the present flow: the
+next layout needs the transition of that net group mended before the fix
+stage, and about 0.1 ns more of setup.

@@ -73,7 +73,7 @@ s34   synthesis only        +1.05     0          n/a      n/a        n/a    1.38
 r32   make signoff, stopped -0.420    -9.3       n/a      n/a        n/a    n/a     r33_make_signoff.rst
 t33   placement trial       +0.033    0          n/a      n/a        n/a    n/a     r33_make_signoff.rst
 r33   make signoff, stopped +0.001    0          +0.060   3          n/a    n/a     r33_make_signoff.rst
-t34   route and repair      -0.254    -1.035     n/a      0          0      n/a     r33_make_signoff.rst
+t34   route, repair, fix    -0.109    -0.408     +0.042   0          0      n/a     r33_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -162,6 +162,7 @@ the clock-tree stage; its row gives the placement repair's figures. t33 is
 the placement of commit 61806ed alone. r33 is ``make signoff`` from a clean
 clone at 61806ed, stopped by global routing; its row gives the clock-tree
 stage's figures and the overflow. t34 is the clock-tree, route and repair
-stages again on r33's placement with ``ROUTE_ADJUST_M3=0.40``; its row gives
-the repair stage's figures after its setup repair (the flow's own
-estimates), and DRC the detailed router's violations.
+stages again on r33's placement with ``ROUTE_ADJUST_M3=0.40``, and the setup
+fix stage up to its incremental route; its row gives the fix stage's
+figures after its sizing (the flow's own estimates, hold at the fast
+corner), and DRC the detailed router's violations.
