@@ -164,6 +164,12 @@ CLOCK_GATE_CELL   = sg13g2_buf_8
 # as sg13g2_xnor2_1 get buffers (r18: 1.03 ns on the last setup miss).
 SLEW_MARGIN       = 40
 CAP_MARGIN        = 10
+# A net that the slew repair leaves over SLOW_NET_SLEW (ns, slow corner, the
+# same 0.72 ns) gets a buffer of SLOW_NET_CELL beside its driver, in the repair
+# and fix stages (flow/repair_procs.tcl): the repair buffers by a Steiner
+# estimate that misses a route round an SRAM (r33: 1.45 ns).
+SLOW_NET_SLEW     = 0.72
+SLOW_NET_CELL     = sg13g2_buf_8
 
 # SRAM inputs over this slew (ns, slow corner) and SRAM outputs whose net
 # spans more than this (um) get a buffer beside the pin after the clock tree

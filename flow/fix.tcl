@@ -72,6 +72,9 @@ global_route -start_incremental
 # stale, so the parasitics are read again
 read_parasitics
 
+# Nets that the incremental route of the repair stage made slow again get a
+# buffer beside their driver (flow/repair_procs.tcl)
+buffer_slow_nets $::env(SLOW_NET_SLEW) $::env(SLOW_NET_CELL)
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

@@ -77,6 +77,7 @@ buffer_port_nets $::env(PORT_BUFFER_CELL)
 split_clock_fanout $::env(MAX_FANOUT)
 repair_clock_leaves $::env(CLOCK_PIN_SLEW) $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+buffer_slow_nets $::env(SLOW_NET_SLEW) $::env(SLOW_NET_CELL)
 
 # Hold, then slew again (a delay cell on a long net is slow), then setup, then
 # hold again for what the setup repair moved

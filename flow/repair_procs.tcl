@@ -400,6 +400,60 @@ proc buffer_sram_pins {max_slew max_span cell_name} {
     return $added
 }
 
+# Signal nets that the slew repair leaves slow
+# repair_design finds a slow net on the extraction but buffers it by its own
+# estimate of the wire, a Steiner tree. A net whose route goes round an SRAM
+# is far longer than that tree: on run r33, sg13g2_mux4_1 cells in the channel
+# above history bank 3 drove loads 200 um below it, round the bank, with
+# 0.22 pF of wire and 1.45 ns slew, and the mux4 has no larger size. Each net
+# with an input pin still over `target` (ns, slow corner) gets a buffer of
+# `cell_name` beside its driver that drives the whole net. Nets
+# driven by a port, an SRAM or a buffer (which the sizing can grow), and
+# clock nets, are left alone.
+proc buffer_slow_nets {target cell_name} {
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set block [ord::get_db_block]
+    set added [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] slow_net_buffer_*]]
+    set start $added
+    set seen [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $target || [get_property $pin is_clock]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set net_name [get_full_name $net]
+        if {[dict exists $seen $net_name]} {
+            continue
+        }
+        dict set seen $net_name 1
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            puts "repair: [get_full_name $pin] at [format %.3f $slew] ns has no single cell driver"
+            continue
+        }
+        set driver [get_cells -of_objects $drivers]
+        set master [get_property $driver ref_name]
+        if {[string match RM_IHPSG13_* $master] || [string match sg13g2_buf_* $master]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $drivers]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts "repair: $net_name, [get_full_name $pin] at [format %.3f $slew] ns, driver [get_full_name $driver] ($master)"
+        insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name slow_net_buffer_$added -net_name slow_net_$added
+        incr added
+    }
+    puts "repair: [expr {$added - $start}] buffers on slow nets"
+    return [expr {$added - $start}]
+}
+
 # Clock-gate outputs
 # sg13g2_slgcp_1 is the kit's only gate with a test enable, and its subtree's
 # first buffer can stand far from it. A gate whose output net has a load over
