@@ -75,10 +75,16 @@ read_parasitics
 # Nets that the incremental route of the repair stage made slow again get a
 # buffer beside their driver (flow/repair_procs.tcl)
 buffer_slow_nets $::env(SLOW_NET_SLEW) $::env(SLOW_NET_CELL)
+# Stages that no sizing can speed up on the failing paths get a buffer
+buffer_slow_stages $margin $::env(SLOW_STAGE_DELAY) $::env(SLOW_NET_CELL)
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# Delay cells on the paths still failing are shortened where their hold
+# allows. replace_cell leaves the estimator's state behind, so nothing is
+# inserted after this.
+shrink_hold_cells $margin $::env(SHRINK_HOLD_MARGIN)
 # No repair_design here: after the hold repair it stopped on a new hold
 # buffer's net (RSZ-0074, no global route to its load, trial r30 first try).
 # Sizing up only strengthens drivers, and the report below lists any slew left.

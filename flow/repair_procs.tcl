@@ -454,6 +454,104 @@ proc buffer_slow_nets {target cell_name} {
     return [expr {$added - $start}]
 }
 
+# Delay cells on failing setup paths
+# The hold repair puts its delay cell at a driver, for every load that then
+# needed it. On a later layout the paths through such a cell can hold with room
+# to spare while a setup path through it fails: on trial t35, smp_ready missed
+# setup by 0.179 ns behind an sg13g2_dlygate4sd3_1 (0.82 ns) whose hold paths
+# had 0.152 ns to spare, and the core reset synchronizer missed its max_delay
+# by 0.334 ns behind another (hold 0.314 ns). A delay cell on the worst path of
+# an endpoint under `setup_margin` (any path group) takes the shortest of the
+# kit's delay cells that leaves it at least `hold_margin` of hold slack at both
+# corners, if that is shorter than its own. Only the cell changes, so the
+# extracted parasitics of its nets stay true.
+proc shrink_hold_cells {setup_margin hold_margin} {
+    set order {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            if {[lsearch -exact $order [get_property $inst ref_name]] >= 0} {
+                dict set cells [get_full_name $inst] [list $inst $pin]
+            }
+        }
+    }
+    set changed 0
+    dict for {name objects} $cells {
+        lassign $objects inst pin
+        set master [get_property $inst ref_name]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        set kept $master
+        foreach shorter [lrange $order [expr {[lsearch -exact $order $master] + 1}] end] {
+            replace_cell $inst [lindex [get_lib_cells */$shorter] 0]
+            if {[get_property $pin slack_min] >= $hold_margin} {
+                set kept $shorter
+            }
+        }
+        replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+        puts [format "repair: delay cell %s %s -> %s, setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" \
+            $name $master $kept $setup [get_property $pin slack_max] $hold [get_property $pin slack_min]]
+        if {$kept ne $master} {
+            incr changed
+        }
+    }
+    puts "repair: $changed delay cells on failing setup paths shortened"
+    return $changed
+}
+
+# Slow stages on failing setup paths
+# A cell without a larger size can stay slow on a failing path after sizing:
+# on trial t35 an sg13g2_mux4_1 of the correlator's bank select took 0.91 ns
+# to drive 0.093 pF on the path of five failing correlator endpoints. A stage
+# slower than `delay_limit` (ns, slow corner, input to output) on the worst
+# path of an endpoint under `setup_margin`, whose cell is not a buffer, gets a
+# buffer of `cell_name` beside it that drives its whole net.
+proc buffer_slow_stages {setup_margin delay_limit cell_name} {
+    set cell [lindex [get_lib_cells */$cell_name] 0]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set block [ord::get_db_block]
+    set added [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] slow_stage_buffer_*]]
+    set start $added
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]
+                && $arrival - $previous > $delay_limit} {
+                set inst [get_cells -of_objects $pin]
+                set master [get_property $inst ref_name]
+                if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+                    && ![string match RM_IHPSG13_* $master]} {
+                    set net [get_nets -of_objects $pin]
+                    dict set nets [get_full_name $net] [list $net $pin $master [expr {$arrival - $previous}]]
+                }
+            }
+            set previous $arrival
+        }
+    }
+    dict for {net_name info} $nets {
+        lassign $info net pin master delay
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts [format "repair: %s (%s) takes %.3f ns on a failing path, buffered" [get_full_name $pin] $master $delay]
+        insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name slow_stage_buffer_$added -net_name slow_stage_net_$added
+        incr added
+    }
+    puts "repair: [expr {$added - $start}] buffers on slow stages of failing paths"
+    return [expr {$added - $start}]
+}
+
 # Clock-gate outputs
 # sg13g2_slgcp_1 is the kit's only gate with a test enable, and its subtree's
 # first buffer can stand far from it. A gate whose output net has a load over
