@@ -27,8 +27,10 @@ CLOCK_TRIM_TOLERANCE ?= 0.03
 # under FIX_SETUP_MARGIN (ns, slow corner, the flow's extraction) are sized,
 # hold is repaired again, and only the nets whose pins changed are routed again. The flow's extraction
 # read r28's worst path 0.205 ns worse than sign-off's. ROUTE_FIX=0 leaves the
-# stage out. Kept out of flow/config.mk, which every stage hashes.
-ROUTE_FIX        ?= 1
+# stage out; ROUTE_FIX=2 runs it a second time on the first round's routed
+# block and its extraction (trial t38: -0.212 to -0.040 ns). Kept out of
+# flow/config.mk, which every stage hashes.
+ROUTE_FIX        ?= 2
 FIX_SETUP_MARGIN ?= 0.1
 
 # The ECO revision (specification, section ECO revision) builds with its own constraints
@@ -155,6 +157,8 @@ FIX_INPUT = 5_route
 endif
 ifeq ($(ECO),1)
 FINAL_INPUT = 5_eco
+else ifeq ($(ROUTE_FIX),2)
+FINAL_INPUT = 5_fix2
 else ifeq ($(ROUTE_FIX),1)
 FINAL_INPUT = 5_fix
 else
@@ -181,6 +185,16 @@ $(STAMPS)/fix: $(BUILD_DIR)/$(FIX_INPUT).odb $(SETUP) flow/extract.tcl flow/fix.
 $(BUILD_DIR)/5_fix.odb: $(STAMPS)/fix
 	EXTRACT_STAGE=$(FIX_INPUT) EXTRACT_PREFIX=5_fix_before $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix_extract.log flow/extract.tcl
 	FIX_INPUT=$(FIX_INPUT) $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix.log flow/fix.tcl
+
+# The second round of the fix (ROUTE_FIX=2) starts from the first round's
+# routed block and its own extraction, on which the first round's estimates
+# for the nets it changed are replaced by their routes
+$(STAMPS)/fix2: $(BUILD_DIR)/5_fix.odb $(SETUP) flow/extract.tcl flow/fix.tcl flow/repair_procs.tcl FORCE
+	$(call stamp,$(FIX_SETTINGS))
+
+$(BUILD_DIR)/5_fix2.odb: $(STAMPS)/fix2
+	EXTRACT_STAGE=5_fix EXTRACT_PREFIX=5_fix2_before $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix2_extract.log flow/extract.tcl
+	FIX_INPUT=5_fix FIX_OUTPUT=5_fix2 $(RUN_BACKEND) -log $(BUILD_DIR)/5_fix2.log flow/fix.tcl
 
 # final.tcl writes the .v, .def and a SPEF for each corner beside the database
 $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb $(SETUP) flow/final.tcl FORCE

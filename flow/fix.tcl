@@ -11,6 +11,9 @@
 source flow/setup.tcl
 source flow/repair_procs.tcl
 set input $::env(FIX_INPUT)
+# A second round (Makefile, ROUTE_FIX=2) runs this script again on the first
+# round's routed block, under the name FIX_OUTPUT
+set output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "5_fix"}]
 load_stage $input $::env(FLOW_MODE)
 set block [ord::get_db_block]
 
@@ -18,7 +21,7 @@ set_repair_wire_rc
 proc read_parasitics {} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        read_spef -corner $corner $::build/5_fix_before_$corner.spef
+        read_spef -corner $corner $::build/${::output}_before_$corner.spef
     }
     reread_constraints
 }
@@ -32,7 +35,7 @@ puts [format "fix: worst setup %.3f ns, worst hold %.3f ns, setup margin %.3f ns
     $worst_setup $worst_hold $margin]
 if {$worst_setup >= $margin && $worst_hold >= 0} {
     puts "fix: the block meets the margin, saved unchanged"
-    save_stage 5_fix
+    save_stage $output
     return
 }
 
@@ -72,6 +75,14 @@ global_route -start_incremental
 # stale, so the parasitics are read again
 read_parasitics
 
+# Delay cells on failing paths are shortened first, while every net still has
+# the extraction of the input (flow/repair_procs.tcl). replace_cell leaves the
+# estimator's state behind (EST-0104 at the next insert_buffer), so the
+# parasitics are read again after it.
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+shrink_hold_cells $margin $::env(SHRINK_HOLD_MARGIN)
+read_parasitics
+
 # Nets that the incremental route of the repair stage made slow again get a
 # buffer beside their driver (flow/repair_procs.tcl)
 buffer_slow_nets $::env(SLOW_NET_SLEW) $::env(SLOW_NET_CELL)
@@ -81,9 +92,8 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-# Delay cells on the paths still failing are shortened where their hold
-# allows. replace_cell leaves the estimator's state behind, so nothing is
-# inserted after this.
+# Delay cells on the paths still failing are shortened again, on the estimate
+# for the nets that changed; nothing is inserted after this.
 shrink_hold_cells $margin $::env(SHRINK_HOLD_MARGIN)
 # No repair_design here: after the hold repair it stopped on a new hold
 # buffer's net (RSZ-0074, no global route to its load, trial r30 first try).
@@ -133,13 +143,13 @@ dict for {name pins} $after {
 }
 puts "fix: $changed nets changed"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_fix_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${output}_congestion.rpt
 set fill_cells [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/5_fix_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
+detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    if {[check_antennas -report_file $build/5_fix_antennas.rpt] == 0} {
+    if {[check_antennas -report_file $build/${output}_antennas.rpt] == 0} {
         break
     }
     remove_fillers
@@ -147,18 +157,18 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_fix_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
+    detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 }
-set antenna_violations [check_antennas -report_file $build/5_fix_antennas.rpt]
+set antenna_violations [check_antennas -report_file $build/${output}_antennas.rpt]
 check_placement -verbose
 check_supplies
 check_constraints
 
 # Saved ahead of extraction, which rewrites the wires
-save_stage 5_fix
+save_stage $output
 if {$antenna_violations} {
     puts "WARNING fix: $antenna_violations antenna violations remain"
 }
-extract_corners 5_fix
+extract_corners $output
 report_timing_summary fix
 report_check_types -max_slew -max_capacitance -max_fanout -violators

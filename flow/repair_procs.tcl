@@ -460,35 +460,31 @@ proc buffer_slow_nets {target cell_name} {
 # to spare while a setup path through it fails: on trial t35, smp_ready missed
 # setup by 0.179 ns behind an sg13g2_dlygate4sd3_1 (0.82 ns) whose hold paths
 # had 0.152 ns to spare, and the core reset synchronizer missed its max_delay
-# by 0.334 ns behind another (hold 0.314 ns). A delay cell on the worst path of
-# an endpoint under `setup_margin` (any path group) takes the shortest of the
-# kit's delay cells that leaves it at least `hold_margin` of hold slack at both
-# corners, if that is shorter than its own. Only the cell changes, so the
+# by 0.334 ns behind another (hold 0.314 ns). A delay cell whose output has a
+# setup slack under `setup_margin` (any path group, so every failing path
+# through it counts, not only an endpoint's worst) takes the shortest of the
+# kit's delay cells that leaves it at least `hold_margin` of hold slack at
+# both corners, if that is shorter than its own. Only the cell changes, so the
 # extracted parasitics of its nets stay true.
 proc shrink_hold_cells {setup_margin hold_margin} {
     set order {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-    set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $setup_margin -sort_by_slack] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
-            if {[lsearch -exact $order [get_property $inst ref_name]] >= 0} {
-                dict set cells [get_full_name $inst] [list $inst $pin]
-            }
-        }
-    }
     set changed 0
-    dict for {name objects} $cells {
-        lassign $objects inst pin
+    set seen 0
+    foreach inst [get_cells -filter "ref_name =~ sg13g2_dlygate4sd*"] {
         set master [get_property $inst ref_name]
+        set position [lsearch -exact $order $master]
+        if {$position < 0} {
+            continue
+        }
+        set pin [get_pins -of_objects $inst -filter "direction == output"]
         set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup >= $setup_margin} {
+            continue
+        }
+        incr seen
         set hold [get_property $pin slack_min]
         set kept $master
-        foreach shorter [lrange $order [expr {[lsearch -exact $order $master] + 1}] end] {
+        foreach shorter [lrange $order [expr {$position + 1}] end] {
             replace_cell $inst [lindex [get_lib_cells */$shorter] 0]
             if {[get_property $pin slack_min] >= $hold_margin} {
                 set kept $shorter
@@ -496,12 +492,12 @@ proc shrink_hold_cells {setup_margin hold_margin} {
         }
         replace_cell $inst [lindex [get_lib_cells */$kept] 0]
         puts [format "repair: delay cell %s %s -> %s, setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" \
-            $name $master $kept $setup [get_property $pin slack_max] $hold [get_property $pin slack_min]]
+            [get_full_name $inst] $master $kept $setup [get_property $pin slack_max] $hold [get_property $pin slack_min]]
         if {$kept ne $master} {
             incr changed
         }
     }
-    puts "repair: $changed delay cells on failing setup paths shortened"
+    puts "repair: $changed of $seen delay cells on failing setup paths shortened"
     return $changed
 }
 
