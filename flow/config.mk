@@ -170,13 +170,15 @@ CAP_MARGIN        = 10
 # estimate that misses a route round an SRAM (r33: 1.45 ns).
 SLOW_NET_SLEW     = 0.72
 SLOW_NET_CELL     = sg13g2_buf_8
-# In the fix stage, a stage slower than SLOW_STAGE_DELAY (ns, slow corner) on a
-# path under FIX_SETUP_MARGIN whose cell is not a buffer gets a buffer of
-# SLOW_NET_CELL (trial t35: an sg13g2_mux4_1 at 0.91 ns), and a delay cell on
+# In the fix stage, a stage slower than SLOW_STAGE_DELAY (ns, slow corner, input
+# to output arrival on the path) on a path under FIX_SETUP_MARGIN whose cell is
+# not a buffer gets a buffer of SLOW_NET_CELL (trial t35: an sg13g2_mux4_1 at
+# 0.91 ns; on t38's block the mux4 of the four failing correlator paths took
+# 0.673 ns, under the 0.7 ns of that trial), and a delay cell on
 # such a path is shortened while its hold slack stays at least
 # SHRINK_HOLD_MARGIN (ns, both corners). That is half of HOLD_MARGIN: the
 # sign-off of r30 read hold 0.029 ns better than the flow's estimate.
-SLOW_STAGE_DELAY  = 0.7
+SLOW_STAGE_DELAY  = 0.6
 SHRINK_HOLD_MARGIN = 0.03
 
 # SRAM inputs over this slew (ns, slow corner) and SRAM outputs whose net
