@@ -264,11 +264,31 @@ again, incrementally; the others keep theirs.
 The incremental route moves paths again: in r29 the repair's sizing reached
 +0.001 ns on the extraction before it and -0.068 ns on the one after, and
 sign-off missed setup by 0.005 ns on one SRAM read path. A last stage,
-``flow/fix.tcl`` (``make fix``, ``ROUTE_FIX=1``), therefore extracts the
+``flow/fix.tcl`` (``make fix``, ``ROUTE_FIX=1`` or 2), therefore extracts the
 repaired block again, sizes cells on the paths under ``FIX_SETUP_MARGIN``
 (0.1 ns on the flow's extraction, which read r28's worst path 0.205 ns worse
 than sign-off did), repairs hold, and routes only the nets that changed, in
 the same way. A block that already meets the margin is saved unchanged.
+
+Three edits in the repair and fix stages reach what sizing cannot
+(``flow/repair_procs.tcl``):
+
+- A net with an input still over ``SLOW_NET_SLEW`` (0.72 ns) after
+  ``repair_design`` gets a buffer beside its driver. The slew repair buffers
+  by a Steiner estimate of the wire and misses a route that goes round an
+  SRAM (r33: mux4 cells in the channel above history bank 3 drove loads
+  200 um below it, round the bank, at 1.47 ns).
+- In the fix stage, a stage slower than ``SLOW_STAGE_DELAY`` (0.6 ns) on a
+  path under the margin, whose cell is not a buffer, gets a buffer beside it.
+- In the fix stage, a hold delay cell whose output has a setup slack under
+  the margin takes the shortest delay cell that keeps its hold slack at
+  ``SHRINK_HOLD_MARGIN`` (0.03 ns, both corners): first on the extraction of
+  the stage's input, and again after its hold repair.
+
+The fix stage's estimates for the nets that it changes read better than
+their routes, so with ``ROUTE_FIX=2`` (the default) it runs a second time, as
+stage ``5_fix2``, on the first round's routed block and its own extraction
+(run record r36).
 
 ECO revision
 ------------

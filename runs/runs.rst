@@ -74,6 +74,14 @@ r32   make signoff, stopped -0.420    -9.3       n/a      n/a        n/a    n/a 
 t33   placement trial       +0.033    0          n/a      n/a        n/a    n/a     r33_make_signoff.rst
 r33   make signoff, stopped +0.001    0          +0.060   3          n/a    n/a     r33_make_signoff.rst
 t34   route, repair, fix    -0.109    -0.408     +0.042   0          0      n/a     r33_make_signoff.rst
+r35   make signoff, stopped +0.033    0          n/a      n/a        n/a    n/a     r36_make_signoff.rst
+t35   repair, fix (065ea46) -0.179    -1.149     +0.032   0          0      n/a     r36_make_signoff.rst
+t36   fix (d031354)         -0.212    -0.323     +0.038   0          0      n/a     r36_make_signoff.rst
+t37   fix (stopped)         n/a       n/a        n/a      n/a        n/a    n/a     r36_make_signoff.rst
+t38   fix, second round     -0.040    -0.087     +0.038   0          0      n/a     r36_make_signoff.rst
+t39   second round, d488b43 +0.047    0          +0.029   0          0      n/a     r36_make_signoff.rst
+r36   make signoff, clean   -0.071    -0.071     +0.082   0          0      1.90    r36_make_signoff.rst
+r36e  ECO in r36 (flow)     -0.177    -0.279     +0.011   0          0      1.90    r36_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -166,3 +174,15 @@ stages again on r33's placement with ``ROUTE_ADJUST_M3=0.40``, and the setup
 fix stage up to its incremental route; its row gives the fix stage's
 figures after its sizing (the flow's own estimates, hold at the fast
 corner), and DRC the detailed router's violations.
+r35 is ``make signoff`` from a clean clone at commit 065ea46, stopped in
+its clock-tree stage; its synthesized and placed netlists were byte for byte
+r33's, and its row gives the placement's figures. t35 is the repair and fix
+stages of 065ea46 on r33's routed block (t34's route), t36 the fix stage of
+d031354 on t35's repaired block, t37 that stage at 3254587's first form
+(stopped), and t38 and t39 a second round of the fix stage on t36's block at
+3254587 and d488b43; their rows give the flow's extraction after each
+stage's own route (hold at the fast corner; t35's TNS counts its max_delay
+path). r36 is ``make signoff`` from a clean clone at d031354; its row gives
+its sign-off's figures (hold at the fast corner), and r36e the ECO revision
+that it built, with the flow's figures from its final stage, since its own
+sign-off had not run when the row was written.
