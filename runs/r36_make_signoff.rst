@@ -134,8 +134,13 @@ was written all passed: lock, design, size, structure, bench (16 runs),
 placement, grid, antenna, crossings, coverage, equiv, parasitics, electrical
 (antenna diodes not counted as fanout), corners, exceptions, clocks,
 constrained, sdc, routing, power, macros, lvs, ir, gatesim, mutants (the
-survivors 14, 21, 22, 93, 101, 104 and 106, as in run record r31) and rtl.
-DRC had run its extra decks for over an hour and had not finished.
+survivors 14, 21, 22, 93, 101, 104 and 106, as in run record r31), rtl
+and drc (3 of 3 items, after 5,116 s). The sign-off's verdict::
+
+    SIGNOFF FAIL haarlem_dfe-base (not signed off): 28 passed; failed: slack;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote no record, so ``signoff.csv`` still holds r30's figures.
 
 The project's own checks on r36's block (``make signoff-scripts``):
 
@@ -150,8 +155,8 @@ The project's own checks on r36's block (``make signoff-scripts``):
 The ECO revision was built on r36's block by ``eco/eco.tcl`` (12 cells
 added, 2 resized, 27 nets changed); the flow reads its setup at -0.177 ns
 and its hold at +0.011 ns at the fast corner with the ECO constraints. Its
-sign-off waits for the block's and had not started when this record was
-written. r36's hand-off views were not written, since its block does not
+sign-off started after the block's and was stopped unfinished at the end of
+the session, so the ECO revision has no sign-off figures. r36's hand-off views were not written, since its block does not
 pass. The layout picture is ``r36_layout.png`` (``make picture`` on r36's
 final database, scaled to 1,200 pixels).
 

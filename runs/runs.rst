@@ -185,4 +185,4 @@ stage's own route (hold at the fast corner; t35's TNS counts its max_delay
 path). r36 is ``make signoff`` from a clean clone at d031354; its row gives
 its sign-off's figures (hold at the fast corner), and r36e the ECO revision
 that it built, with the flow's figures from its final stage, since its own
-sign-off had not run when the row was written.
+sign-off was stopped unfinished.
