@@ -288,7 +288,9 @@ Three edits in the repair and fix stages reach what sizing cannot
 The fix stage's estimates for the nets that it changes read better than
 their routes, so with ``ROUTE_FIX=2`` (the default) it runs a second time, as
 stage ``5_fix2``, on the first round's routed block and its own extraction
-(run record r36).
+(run record r36). In r37 the first round left setup at -0.055 ns on its
+routes and the second at +0.015 ns, on the flow's extraction; sign-off read
++0.216 ns (run record r37).
 
 ECO revision
 ------------

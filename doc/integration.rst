@@ -25,21 +25,18 @@ still hold two misses, which the section Open items explains.
 
 These notes describe release 1.0 and its views. The RTL has changed since
 (the RLS arithmetic, in the specification's sections Number formats to
-Matrix pass). Its layout of run r30 (run record r29 and r30) is signed off
-in both revisions (SIGNOFF PASS, 29 checks for the base and 30 for the ECO), and ``make handoff`` wrote its views at
-commit e793a48, which ``make handoff-check`` read back (layout and timing pass for both revisions, every figure within 3 ps), but
-it has had no release run yet, so the figures below stay release 1.0's
-until release 1.1. Its outline, pin sides and SRAM edges are release
-1.0's; the floorplan check finds them unchanged in r29's placement, which
-r30 kept. Its setup slack at the slow corner is +0.150 ns, hold +0.071 ns at
-the fast corner, port skew 0.372 ns and power 111.1 mW.
-
-After release 1.0 the ECO script was changed so that it no longer buffers
-the SRAM outputs a second time and leaves the registers' cells alone. Its
-revision on the same base, r24e2 (run record r24), adds 33 cells where
-r22's ECO added 256, and keeps the outline, pins and clock tree as
-before (its sign-off's frozen check). It has had no release run, and no hand-off views were written for
-it, so the views and figures below stay those of release 1.0.
+Matrix pass). Its layout of run r37 (``make signoff`` at commit 83f91dc, run
+record r37) is signed off in both revisions (SIGNOFF PASS, 29 checks for the
+base and 30 for the ECO), and ``make handoff`` wrote its views at commit
+5f48c0e, which adds the sign-off record to 83f91dc; ``make handoff-check``
+read them back (layout and timing pass for both revisions, both modes at
+all three corners, every figure within 3 ps). It has had no release run yet, so the
+figures below stay release 1.0's until release 1.1. Its outline, pin sides
+and SRAM edges are release 1.0's; the floorplan check finds them unchanged
+in r37's placement. Its setup slack at the slow corner is +0.216 ns, hold
++0.082 ns at the fast corner, port skew 0.325 ns and power 115.7 mW. Its
+ECO revision adds 6 cells and resizes 2, and keeps the outline, pins and
+clock tree of its base (the sign-off's frozen check).
 
 Revisions
 ---------

@@ -82,6 +82,8 @@ t38   fix, second round     -0.040    -0.087     +0.038   0          0      n/a 
 t39   second round, d488b43 +0.047    0          +0.029   0          0      n/a     r36_make_signoff.rst
 r36   make signoff, clean   -0.071    -0.071     +0.082   0          0      1.90    r36_make_signoff.rst
 r36e  ECO in r36 (flow)     -0.177    -0.279     +0.011   0          0      1.90    r36_make_signoff.rst
+r37   make signoff, clean   +0.216    0          +0.082   0          0      1.90    r37_make_signoff.rst
+r37e  ECO in r37, sign-off  +0.216    0          +0.062   0          0      1.90    r37_make_signoff.rst
 ===== ===================== ========= ========== ======== ========== ====== ======= ======================================
 
 The r09 hold figure was read with ideal clocks (found in r10). The r10 row
@@ -186,3 +188,7 @@ path). r36 is ``make signoff`` from a clean clone at d031354; its row gives
 its sign-off's figures (hold at the fast corner), and r36e the ECO revision
 that it built, with the flow's figures from its final stage, since its own
 sign-off was stopped unfinished.
+r37 is ``make signoff`` from a clean clone at commit 83f91dc (the flow of
+d488b43), both revisions signed off; its row gives its sign-off's figures
+(hold at the fast corner), and r37e the ECO revision that it built, with
+its own sign-off's figures (hold with the ECO's 60 ps of hold uncertainty).
